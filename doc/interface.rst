@@ -11,27 +11,27 @@ requests meet on one resource. The reference model (``model/``) implements it by
 Ports
 -----
 
-======================  =====  =========  ====  ==================================================
-Port                    Width  Direction  Side  Description
-======================  =====  =========  ====  ==================================================
-``core_clk``            1      in         west  Core clock, 75 MHz
-``out_clk``             1      in         west  Output clock, 62.5 MHz, asynchronous to ``core_clk``
-``core_rst_n``          1      in         west  Core reset, active low, asynchronous assertion
-``out_rst_n``           1      in         west  Output reset, active low, asynchronous assertion
-``test_mode``           1      in         west  Scan test mode, static
-``scan_en``             1      in         west  Scan shift enable, static in each mode
-``scan_in``             8      in         west  Scan chain inputs, one bit a chain
-``scan_out``            8      out        west  Scan chain outputs, one bit a chain
-``pix_data``            32     in         north Header, register write or pixel word
-``pix_valid``           1      in         north Input word valid
-``pix_ready``           1      out        north Input word accepted when high with ``pix_valid``
-``enc_tdata``           64     out        south Packet data, first byte in bits [7:0]
-``enc_tkeep``           8      out        south Byte enables, one bit a byte of ``enc_tdata``
-``enc_tlast``           1      out        south Last beat of a packet
-``enc_tuser``           1      out        south With ``enc_tlast``: the packet was cut short
-``enc_tvalid``          1      out        south Beat valid
-``enc_tready``          1      in         south Beat accepted when high with ``enc_tvalid``
-======================  =====  =========  ====  ==================================================
+======================  =====  =========  =====  ==================================================
+Port                    Width  Direction  Side   Description
+======================  =====  =========  =====  ==================================================
+``core_clk``            1      in         west   Core clock, 75 MHz
+``out_clk``             1      in         west   Output clock, 62.5 MHz, asynchronous to ``core_clk``
+``core_rst_n``          1      in         west   Core reset, active low, asynchronous assertion
+``out_rst_n``           1      in         west   Output reset, active low, asynchronous assertion
+``test_mode``           1      in         west   Scan test mode, static
+``scan_en``             1      in         west   Scan shift enable, static in each mode
+``scan_in``             8      in         west   Scan chain inputs, one bit a chain
+``scan_out``            8      out        west   Scan chain outputs, one bit a chain
+``pix_data``            32     in         north  Header, register write or pixel word
+``pix_valid``           1      in         north  Input word valid
+``pix_ready``           1      out        north  Input word accepted when high with ``pix_valid``
+``enc_tdata``           64     out        south  Packet data, first byte in bits [7:0]
+``enc_tkeep``           8      out        south  Byte enables, one bit a byte of ``enc_tdata``
+``enc_tlast``           1      out        south  Last beat of a packet
+``enc_tuser``           1      out        south  With ``enc_tlast``: the packet was cut short
+``enc_tvalid``          1      out        south  Beat valid
+``enc_tready``          1      in         south  Beat accepted when high with ``enc_tvalid``
+======================  =====  =========  =====  ==================================================
 
 A word is transferred on ``pix_*`` in every ``core_clk`` cycle in which ``pix_valid`` and
 ``pix_ready`` are both high, and a beat on ``enc_*`` in every ``out_clk`` cycle in which
@@ -56,13 +56,13 @@ Input stream
 Every word on ``pix_data`` is a header, a register write or a pixel. The block starts, and
 restarts after a core reset, expecting a header. Bits [31:28] of a header give its type.
 
-===========  ==========================================================================
-Bits [31:28] Header
-===========  ==========================================================================
-0x1          Rectangle header: height in bits [25:16], width in bits [9:0]
-0x2          Configuration header: the number of register writes that follow in bits [3:0]
-other        No header. The word is dropped and the next word is read as a header
-===========  ==========================================================================
+=============  ==========================================================================
+Bits [31:28]   Header
+=============  ==========================================================================
+0x1            Rectangle header: height in bits [25:16], width in bits [9:0]
+0x2            Configuration header: the number of register writes that follow in bits [3:0]
+other          No header. The word is dropped and the next word is read as a header
+=============  ==========================================================================
 
 A rectangle header is followed by exactly width x height pixel words in raster order (rows top
 to bottom, each row left to right). A pixel word carries red in bits [23:16], green in bits
@@ -288,11 +288,12 @@ assertion at the latest, and ends two cycles of its clock after release.
 Event                              Outcome
 =================================  =====================================================================
 ``core_rst_n`` alone               Every core register is reset. Configuration returns to its reset
-                                   values and every stream has a reset waiting. Rectangles not yet
-                                   wholly in the output FIFO are lost. On ``enc_*``, a beat already
-                                   offered stays offered until taken. If the packet is still open after
-                                   it, one more beat ends it with ``enc_tlast`` = 1, ``enc_tuser`` = 1
-                                   and ``enc_tkeep`` = 0. No beat of a lost rectangle is sent after that
+                                   values and every stream has a reset waiting. Every rectangle not
+                                   yet wholly sent is lost, since the output FIFO is emptied too.
+                                   On ``enc_*``, a beat already offered stays offered until taken.
+                                   If the packet is still open after it, one more beat ends it with
+                                   ``enc_tlast`` = 1, ``enc_tuser`` = 1 and ``enc_tkeep`` = 0. No
+                                   beat of a lost rectangle is sent after that
 ``out_rst_n`` alone                The output side is reset and its packet in progress is dropped.
                                    The core's data path (color counter, buffers, scheduler, engines,
                                    formatter, output FIFO) is reset too, so every stream has a reset
@@ -311,19 +312,23 @@ has risen is encoded normally, with a zlib header on its stream.
 Shared resources
 ----------------
 
-=======================================================  ===============================================
-Requests that meet                                       Outcome
-=======================================================  ===============================================
-A configuration packet and rectangles still in flight    The packet affects only rectangles whose header
-                                                         follows it
-A stream reset and a rectangle given that stream earlier The earlier rectangle keeps the old stream; the
-                                                         reset is taken by a later rectangle
-Two rectangles finishing compression together            They leave in arrival order
-Write-back of compressed data to the word the feeder     The write waits a cycle. This is not visible
-reads in the same cycle                                  at the ports
-Window SRAM write and read ports                         Never on one word in one cycle, by the distance
-                                                         limit
-Hash table insert and lookup of the next pixel           The lookup sees the insert (pixels are counted
-                                                         in order)
-Both resets released in the same cycle                   As for a core reset
-=======================================================  ===============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Requests that meet
+     - Outcome
+   * - A configuration packet and rectangles still in flight
+     - The packet affects only rectangles whose header follows it
+   * - A stream reset and a rectangle given that stream earlier
+     - The earlier rectangle keeps the old stream, and the reset is taken by a later rectangle
+   * - Two rectangles finishing compression together
+     - They leave in arrival order
+   * - Write-back of compressed data to the word that the feeder reads in the same cycle
+     - The write waits a cycle. This is not visible at the ports
+   * - Window SRAM write and read ports
+     - Never on one word in one cycle, because of the distance limit
+   * - Hash table insert and the lookup of the next pixel
+     - The lookup sees the insert, since pixels are counted in order
+   * - Both resets released in the same cycle
+     - As for a core reset

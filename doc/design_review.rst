@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed twice by reading it against the statement of work, working concrete cases
+through it. Each finding below held for the plan as it then stood. The last column names the
+testbench run (``+test=...``) or flow run that covers it, and says where that is still open.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - One palette for both buffers: an indexed rectangle still compressing in one buffer has its
+       palette overwritten by the next rectangle counted in the other
+     - high
+     - Two palette banks, one for each rectangle buffer
+     - ``encodings`` (back-to-back indexed and bitmap rectangles with different colors)
+   * - 2
+     - A fixed stream for each encoding stops two rectangles compressing at once (two 512-pixel
+       photo rectangles both on stream 0)
+     - high
+     - A rectangle takes another stream when the one before it took its usual stream, so the two
+       buffers always compress at once. The rule uses arrival order only, so the output is
+       predictable
+     - ``streams``, ``workload`` (concurrency figure)
+   * - 3
+     - Write-back slower than the engine on incompressible data (9/8 byte a cycle against one
+       byte a lane-3 write)
+     - high
+     - Fixed write-back order over the unused lane, free words and passed words, with an 80-byte
+       queue sized from the first region; a write to the word being read waits a cycle
+     - ``incompressible`` (bright noise in copy at 512 pixels and in gradient at 96 pixels wide)
+   * - 4
+     - Unbounded hash probes: a 512-color ramp fills the table and the 257th color probes forever
+     - high
+     - Four probes at most; an exhausted probe or a color past the limit ends counting
+     - ``encodings`` (512-color ramp, same-hash color set)
+   * - 5
+     - The last color of one rectangle leaks into the next through the lookup pipeline
+     - high
+     - Rectangle tag through the pipeline, valid bits cleared at the insert stage, forwarding only
+       within a rectangle
+     - ``encodings`` (last pixel of one rectangle equal to the first of the next, both new)
+   * - 6
+     - Configuration and stream resets applied when written, not per rectangle
+     - high
+     - Configuration copied into each rectangle's record at its header; stream resets held
+       pending in arrival order
+     - ``encodings``, ``random`` (configuration and stream-reset packets between rectangles in
+       flight)
+   * - 7
+     - The gradient width register can exceed the safe bound, so write-back overtakes the row
+       above
+     - high
+     - ``GRADIENT_WIDTH`` clamped to 96, derived in the design plan
+     - ``encodings`` (write 128, then 96- and 97-wide noisy rectangles)
+   * - 8
+     - A reset of one domain alone leaves a zlib stream without its header
+     - high
+     - Either reset also resets the core data path, so every stream restarts; a core reset ends
+       an open packet with ``enc_tlast`` and ``enc_tuser``
+     - ``reset_core``, ``reset_out``
+   * - 9
+     - A displaced color stalls every lookup (1.5 cycles a pixel in a checkerboard)
+     - medium
+     - Accepted: the input is not the bottleneck. The stall rate is measured
+     - ``workload`` (input stall figure)
+   * - 10
+     - A two-edge match loop falls below one byte a cycle on back-to-back short matches
+     - high
+     - The window word is compared from the SRAM's output in the second half of the cycle and
+       the decision picks the next address before the edge
+     - ``incompressible`` (short matches at every offset); placed timing of the match loop
+   * - 11
+     - ``pix_ready`` cannot follow a hash collision in the same cycle
+     - medium
+     - ``pix_ready`` from a flop with a two-word skid buffer ahead of the lookup
+     - ``random``, ``backpressure`` (probe stalls with ``pix_valid`` held high); port timing at ss
+   * - 12
+     - The windows' lower-edge pins face the core edge with no room to route
+     - medium
+     - Windows 40 um above the south core edge
+     - floorplan check in CI; global route at the windows (open until the first routed run)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - A stream reset written just after a rectangle's last pixel is taken by that rectangle, or
+       used up by a small uncompressed one, so the next compressed rectangle has no zlib header
+     - high
+     - Requests are copied into the next rectangle's record at its header and join the stream's
+       pending bits in arrival order; only a compressed rectangle takes one
+     - ``encodings`` (reset right after a last pixel; an uncompressed rectangle in between)
+   * - 2
+     - A candidate that fails after two window reads costs two cycles for one byte
+     - high
+     - One window byte is compared for each byte taken, and the byte that ends a match is a
+       literal, so reads never outnumber bytes
+     - ``incompressible`` (candidates failing after one and two bytes)
+   * - 3
+     - An output reset during an incoming rectangle leaves the parser and the scheduler in
+       disagreement
+     - medium
+     - The parser keeps counting across an output reset, drops the rest of that rectangle and
+       starts again at the next header
+     - ``reset_out``
+   * - 4
+     - The window can be read and written at one word in one cycle
+     - high
+     - Distance limit 2032, and the write of each byte three or four positions ahead of the
+       compare, so short distances read older words; assertion in the engine
+     - assertion in every run
+   * - 5
+     - A core reset alone can send a stale FIFO word as a good packet when the pointer
+       synchronizer resolves before the reset request
+     - high
+     - The FIFO read side is reset asynchronously by either reset, at the same moment as the
+       write pointer
+     - ``reset_core`` shows the outcome; the race itself does not appear in RTL simulation and
+       rests on the reset structure
+   * - 6
+     - The half-cycle match loop is closed with an ideal 50% duty cycle
+     - medium
+     - Duty cycle of 45% to 55% specified at the port; ``core_clk`` constrained with its falling
+       edge at 7.333 ns
+     - placed timing of the match loop in the ``func`` mode

@@ -1,0 +1,1 @@
+from .tight_model import Config, Encoder, encode
