@@ -616,8 +616,9 @@ module caledonia_enc_tb;
     // bytes apart, because a few rectangles come out 15 to 40 cycles late whatever their
     // size. Each time is quantized by the out_clk edges and the FIFO synchronizer to about
     // one core cycle, and the resolution printed is the half-width of a 95% interval of that
-    // median. Bitmap rectangles are left out: their feeder offers a byte only every eighth
-    // pixel, which the ports cannot tell from a slow engine.
+    // median. Bitmap rectangles are left out, because a bitmap byte packs up to eight pixels
+    // and its feeder may offer bytes less often than once a cycle, which the ports cannot
+    // tell from a slow engine.
     localparam int MinPairSpread = 100;
     localparam int TargetPairs = 40;
     localparam int CalibrationCycles = 300000;
@@ -732,7 +733,7 @@ module caledonia_enc_tb;
                 $display("engine %0d: not measured (%0d rectangles, %0d pairs)", engine, fit.samples, fit.pairs);
                 continue;
             end
-            $display("engine %0d: %0d rectangles, %0d pairs, %.1f bytes per 1000 cycles (+/- %.1f), latency %.1f cycles",
+            $display("engine %0d: %0d rectangles, %0d pairs, rate %.1f +/- %.1f, latency %.1f cycles",
                      engine, fit.samples, fit.pairs, fit.rate, fit.error, fit.latency);
             measured++;
             if (lowest < 0 || fit.rate < lowest_rate) begin
@@ -752,9 +753,9 @@ module caledonia_enc_tb;
         end
     endtask
 
-    // Input driver. The driver changes pix_* a skew after the rising edge and leaves the
-    // handshake to the input monitor, which samples at the edge. Verilator runs the driver's
-    // assignments as blocking ones, so changing them at the edge would race the design.
+    // Input driver. The driver changes pix_* a skew after the rising edge, and the input
+    // monitor, which samples at the edge, decides the handshake. Verilator makes a nonblocking
+    // assignment in an initial block a blocking one, so driving at the edge would race the design.
     localparam real DriveSkew = 1.0;
 
     task automatic step();
