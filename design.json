@@ -15,6 +15,7 @@
     "rtl/huffman_encoder.sv",
     "rtl/bit_packer.sv",
     "rtl/writeback_queue.sv",
+    "rtl/match_select.sv",
     "rtl/deflate_engine.sv",
     "rtl/tight_formatter.sv",
     "rtl/output_fifo.sv",

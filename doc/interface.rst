@@ -104,7 +104,8 @@ Address  Name                Bits    Reset    Description
 0x03     ``STREAM_RESET``    [3:0]   --       Writing a one to bit *s* asks for a reset of zlib stream *s*
 =======  ==================  ======  =======  ===========================================================
 
-The registers can be written only, so a clamped value is seen in the encodings chosen. A
+Only the bits listed are stored, and the clamp applies to them. The registers can be written
+only, so a clamped value is seen in the encodings chosen. A
 rectangle uses the values in force when its header arrives. A write takes effect for every
 rectangle whose header follows the configuration packet, and for none before it, however far
 those rectangles have got. Two writes to one register in one packet leave the later value.
@@ -196,7 +197,7 @@ because a stream never ends. A stream reset clears the stream's history.
 Tokens
 ~~~~~~
 
-Deflate uses one hash-head table a stream with ``HASH_HEADS`` entries (64 in this design), and
+Deflate uses one hash-head table a stream with ``HASH_HEADS`` entries (32 in this design), and
 one candidate a position. The positions of a stream count its bytes since its last reset,
 modulo 2048. Let the filtered data of a rectangle be ``B[0]`` .. ``B[n-1]``, at stream positions
 ``pos(i)``, and let ``F(i)`` be the number of bytes of the stream before ``B[i]`` since its last

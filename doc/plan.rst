@@ -129,8 +129,9 @@ byte and keeps one byte a cycle on any data. A byte is written to the window in 
 after it arrives, three or four positions ahead of the byte being compared, so even distance 1
 reads a word that was written cycles earlier and never the word being written. At the other
 end the distance limit of 2032 keeps the read at least 11 bytes clear of the write. An
-assertion in the engine checks that the two ports never address one word in one cycle. The head table of ``HASH_HEADS`` entries (11-bit position
-and a valid bit) is in flops and is read and written every cycle.
+assertion in the engine checks that the two ports never address one word in one cycle. The
+head table of ``HASH_HEADS`` entries (11-bit position and a valid bit) is in flops and is read
+and written every cycle.
 
 Compressed data
 ~~~~~~~~~~~~~~~
@@ -167,6 +168,18 @@ The formatter packs the packet bytes into 64-bit words with ``enc_tkeep`` and wr
 16-entry FIFO of flops with Gray pointers through ``sync_2ff``. The ``out_clk`` side drives
 ``enc_*`` from registers. The output side can send 8 bytes a cycle at 62.5 MHz (500 MB/s),
 while the two engines together produce at most 2.25 bytes a cycle at 75 MHz (169 MB/s).
+
+Size
+~~~~
+
+The statement of work plans about 38,000 cells as placed and lets ``HASH_HEADS`` (32 to 128)
+be set after the first synthesis to come nearest that figure. The first synthesis of the full
+RTL gave 91,282 cells with 64 heads. With 32 heads it gives 84,482 cells and 2.54 mm2
+including the macros, so ``HASH_HEADS`` is 32, the value nearest the plan. The block stays
+more than twice the planned count. Most of the difference is flops that synthesis builds as a
+plain flop and a mux, because enable flops are on the don't-use list, and the color counter's
+128-entry palette read port. The specification's limits give a planned size of 76,000 cells,
+which the synthesized netlist may exceed by half.
 
 Floorplan
 ---------

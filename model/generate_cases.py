@@ -114,13 +114,14 @@ def indexed(rng, width, height, colors, style):
 def smooth(rng, width, height, grain=2):
     """A two-dimensional ramp with a little noise, so many colors."""
     base = [rng.randrange(256) for _ in range(3)]
-    slopes = [(rng.choice([-9, -5, -3, 3, 4, 7]), rng.randint(-9, 9))] + [(rng.randint(-9, 9), rng.randint(-9, 9))
-                                                                       for _ in range(2)]
+    # red always changes along a row, so that a row has many colors
+    slopes = [(rng.choice([-9, -5, -3, 3, 4, 7]), rng.randint(-9, 9))]
+    slopes += [(rng.randint(-9, 9), rng.randint(-9, 9)) for _ in range(2)]
     pixels = []
     for y in range(height):
         for x in range(width):
-            parts = [(base[k] + slopes[k][0] * x + slopes[k][1] * y + rng.randint(-grain, grain)) & 0xFF for k in range(3)]
-            pixels.append(rgb(*parts))
+            parts = [base[k] + slopes[k][0] * x + slopes[k][1] * y + rng.randint(-grain, grain) for k in range(3)]
+            pixels.append(rgb(*[part & 0xFF for part in parts]))
     return pixels
 
 
@@ -179,9 +180,9 @@ def overflow_ramp():
     return [rgb(i // 2, 0, (3 * i) // 2 & 0xFF) for i in range(512)]
 
 
-def shape(rng, area, widths=None):
+def shape(rng, area):
     """A width and height with width x height at most area."""
-    width = rng.choice(widths) if widths else rng.randint(1, min(area, 512))
+    width = rng.randint(1, min(area, 512))
     height = rng.randint(1, max(1, area // width))
     return width, height
 
@@ -352,7 +353,9 @@ def case_encodings(rng):
         stim.rectangle(width, height, indexed(rng, width, height, distinct_colors(rng, 2), "random"))
 
     # malformed headers, each followed by words that are dropped as well
-    valid = lambda: stim.rectangle(2, 3, indexed(rng, 2, 3, distinct_colors(rng, 3), "random"))
+    def valid():
+        stim.rectangle(2, 3, indexed(rng, 2, 3, distinct_colors(rng, 3), "random"))
+
     for width, height in [(0, 5), (5, 0), (0, 0), (513, 1), (1, 513), (23, 23), (1023, 1023), (257, 2)]:
         stim.raw(rectangle_header(width, height))
         stim.raw(*[rng.getrandbits(24) for _ in range(rng.randint(0, 4))])
@@ -400,36 +403,41 @@ def case_encodings(rng):
             stim.rectangle(width, 1, smooth(rng, width, 1, 1))
     stim.config((model.GRADIENT_WIDTH, 96), (model.ENABLE, 0xF))
 
-    # stream resets, each right after the last pixel of a rectangle on that stream
-    copy_pixels = lambda: noise(rng, 128 * 2)
-    stim.rectangle(128, 2, copy_pixels())
+    # stream resets, each right after the last pixel of a rectangle on that stream, then a fill
+    # and a stored rectangle on the stream before the compressed ones
+    stim.rectangle(128, 2, noise(rng, 256))
     stim.rectangle(10, 10, indexed(rng, 10, 10, distinct_colors(rng, 9), "blocks"))
-    stim.rectangle(128, 2, copy_pixels())
+    stim.rectangle(128, 2, noise(rng, 256))
     stim.config((model.STREAM_RESET, 0x1))
     stim.rectangle(10, 10, indexed(rng, 10, 10, distinct_colors(rng, 9), "blocks"))
     stim.config((model.ENABLE, 0x0))
     stim.rectangle(3, 1, noise(rng, 3))
     stim.config((model.ENABLE, 0xF))
     stim.rectangle(4, 4, solid(4, 4, 0x0000FF))
-    stim.rectangle(128, 2, copy_pixels())
-    stim.rectangle(128, 2, copy_pixels())
-    for stream, (width, height, make) in enumerate([
-            (16, 16, lambda: indexed(rng, 16, 16, distinct_colors(rng, 2), "blocks")),
-            (16, 16, lambda: indexed(rng, 16, 16, distinct_colors(rng, 7), "blocks")),
-            (32, 8, lambda: smooth(rng, 32, 8))]):
-        usual = stream + 1
-        stim.rectangle(width, height, make())
-        stim.config((model.STREAM_RESET, 1 << usual))
+    stim.rectangle(128, 2, noise(rng, 256))
+    stim.rectangle(128, 2, noise(rng, 256))
+
+    def bitmap():
+        return 16, 16, indexed(rng, 16, 16, distinct_colors(rng, 2), "blocks")
+
+    def palette():
+        return 16, 16, indexed(rng, 16, 16, distinct_colors(rng, 7), "blocks")
+
+    def gradient():
+        return 32, 8, smooth(rng, 32, 8)
+
+    for stream, make, small in [(1, bitmap, (8, 1, 2)), (2, palette, (5, 1, 3)), (3, gradient, (3, 1, 3))]:
+        stim.rectangle(*make())
+        stim.config((model.STREAM_RESET, 1 << stream))
         stim.rectangle(4, 4, solid(4, 4, 0x00FF00))
-        small = {1: (8, 1, 2), 2: (5, 1, 3), 3: (3, 1, 80)}[usual]
-        if usual == 3:
-            stim.config((model.ENABLE, 0x8))
-            stim.rectangle(3, 1, noise(rng, 3))
-            stim.config((model.ENABLE, 0xF))
-        else:
-            stim.rectangle(small[0], small[1], indexed(rng, small[0], small[1], distinct_colors(rng, small[2]), "random"))
-        stim.rectangle(width, height, make())
-        stim.rectangle(width, height, make())
+        width, height, count = small
+        stim.config((model.ENABLE, 0xF if stream < 3 else 0x8))
+        stim.rectangle(width, height, indexed(rng, width, height, distinct_colors(rng, count), "random"))
+        stim.config((model.ENABLE, 0xF))
+        for _ in range(3):
+            stim.rectangle(*make())
+
+    # two requests for one stream before it is taken
     stim.config((model.STREAM_RESET, 0x4))
     stim.config((model.STREAM_RESET, 0x4), (model.STREAM_RESET, 0x0))
     for _ in range(3):
@@ -602,23 +610,31 @@ def case_incompressible(rng):
 
 
 def check_incompressible(rectangles):
-    """The case must hold what it claims, so check it on the model's own trace."""
+    """The case must hold what it claims, so check it on the model's own trace. Offsets are
+    byte lanes of stream positions, as the window sees them."""
     noise_count = 0
     pairs = set()
     early = set()
     back_to_back = 0
-    edges = Counter()
+    far = set()
+    counts = [0] * 4
     for rect in rectangles:
         if rect.compressed is None:
             continue
+        if rect.reset:
+            counts[rect.stream] = 0
+        offset = counts[rect.stream]
+        counts[rect.stream] += len(rect.filtered)
         if rect.width * rect.height in (480, 512) and rect.config.enable == 0xF:
             assert all(isinstance(token, int) and token >= 0x90 for token in rect.tokens)
             noise_count += 1
             continue
         for start, length, distance in rect.runs:
+            start += offset
             if length >= 3:
                 pairs.add((start % 4, (start - distance) % 4, distance))
-                edges[distance] += distance >= 2000
+                if distance > 2000:
+                    far.add(distance)
             elif length in (1, 2):
                 early.add((length, start % 4))
         for first, second, third in zip(rect.tokens, rect.tokens[1:], rect.tokens[2:]):
@@ -629,7 +645,7 @@ def check_incompressible(rectangles):
     assert {distance for _, _, distance in pairs} >= set(range(1, 9)), pairs
     assert early == {(length, start) for length in (1, 2) for start in range(4)}, early
     assert back_to_back >= 100, back_to_back
-    assert edges[2031] and edges[2032] and not any(edges[d] for d in range(2033, 2049)), edges
+    assert far == {2031, 2032}, far
 
 
 def case_workload(rng):

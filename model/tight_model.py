@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, field
 
-HASH_HEADS = 64
+HASH_HEADS = 32
 WINDOW = 2048
 MAX_DISTANCE = 2032
 MAX_MATCH = 258

@@ -1,6 +1,6 @@
 // caledonia_enc: Tight encoder block, top level
 module caledonia_enc #(
-    parameter int HASH_HEADS = 64
+    parameter int HASH_HEADS = 32
 ) (
     input  logic        core_clk,
     input  logic        out_clk,

@@ -4,7 +4,7 @@
 // compared for it, so the token procedure never needs a second read. The tokens are coded with
 // the fixed Huffman codes, packed into bytes and queued for write-back into the rectangle buffer.
 module deflate_engine #(
-    parameter int HASH_HEADS = 64
+    parameter int HASH_HEADS = 32
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -258,6 +258,10 @@ module deflate_engine #(
     assign candidate_ok = check_usable & (check_distance < check_limit);
 
     // Match loop
+    // The window data comes after the falling edge, so it only picks one of two outcomes that are
+    // ready long before: a hit extends the match at the next position, a miss reads the candidate
+    // of the next byte. Each match_select compares the window word with the byte in the lanes of a
+    // registered one-hot select and muxes the two outcomes, and one copy drives only port 1.
     logic        compare_valid;
     logic        compare_enable;
     logic        compare_last;
@@ -266,45 +270,93 @@ module deflate_engine #(
     logic [10:0] compare_distance;
     logic [8:0]  match_length;
     logic [10:0] match_distance;
+    logic [3:0]  compare_lane;
+    logic [3:0]  lane_select;
     logic        compare_open;
-    logic [3:0]  lane_equal;
+    logic        match_held;
+    logic [10:0] hit_position;
+    logic [10:0] miss_position;
+    logic        miss_read;
+    logic        miss_enable;
+    logic [8:0]  hit_length;
+    logic [8:0]  miss_length;
+    logic [3:0]  hit_lane;
+    logic [3:0]  miss_lane;
+    logic [3:0]  hit_select;
+    logic [3:0]  miss_select;
+    logic [28:0] hit_state;
+    logic [28:0] miss_state;
     logic        window_hit;
-    logic        extend;
-    logic        continue_select;
-    logic [10:0] continue_position;
+    logic        next_enable;
     logic [10:0] next_position;
+    logic [8:0]  next_length;
+    logic [3:0]  next_lane;
+    logic [3:0]  next_select;
 
-    assign compare_open = compare_enable & (match_length != LENGTH_CAP - 9'd1) & ~compare_last;
+    // Hit and miss outcomes
+    // A match is held over a cycle without a byte, and its next position is read once the byte
+    // comes. The lanes are decoded for the next compare: compare_lane while a window byte is
+    // compared, lane_select only while the match can also extend.
+    assign compare_open = ~compare_last & (match_length != LENGTH_CAP - 9'd1);
+    assign match_held = ~compare_valid & (match_length != 9'd0);
+    assign hit_position = compare_position + 11'd1;
+    assign miss_position = (check_valid & ~match_held) ? check_candidate : (compare_valid ? hit_position : compare_position);
+    assign miss_read = check_valid & (candidate_ok | match_held);
+    assign miss_enable = check_valid ? (candidate_ok | match_held) : compare_enable;
+    assign hit_length = match_length + 9'd1;
+    assign miss_length = compare_valid ? 9'd0 : match_length;
 
     always_comb begin
         for (int lane = 0; lane < 4; lane++) begin
-            lane_equal[lane] = window_read_data[8*lane +: 8] == compare_byte;
+            hit_lane[lane] = check_valid & (hit_position[1:0] == 2'(lane));
+            miss_lane[lane] = miss_read & (miss_position[1:0] == 2'(lane));
         end
     end
 
-    // Only the select of the next read address waits for the window data. Both addresses are
-    // ready before the SRAM output settles after the falling edge.
-    assign window_hit = lane_equal[compare_position[1:0]];
-    assign extend = compare_valid & compare_open & window_hit;
-    assign continue_select = compare_valid ? extend : (match_length != 9'd0);
-    assign continue_position = compare_valid ? compare_position + 11'd1 : compare_position;
-    assign next_position = (continue_select | ~check_valid) ? continue_position : check_candidate;
-    assign window_read_enable = check_valid & (continue_select | candidate_ok);
-    assign window_read_address = next_position[10:2];
+    assign hit_select = hit_lane & {4{~check_last & (match_length != LENGTH_CAP - 9'd2)}};
+    assign miss_select = miss_lane & {4{~check_last & (miss_length != LENGTH_CAP - 9'd1)}};
+    assign hit_state = {1'b1, hit_position, hit_length, hit_lane, hit_select};
+    assign miss_state = {miss_enable, miss_position, miss_length, miss_lane, miss_select};
+
+    // Port-1 address
+    match_select #(
+        .WIDTH (10)
+    ) u_address_select (
+        .window_data  (window_read_data),
+        .compare_byte (compare_byte),
+        .lane_select  (lane_select),
+        .hit_value    ({check_valid, hit_position[10:2]}),
+        .miss_value   ({miss_read, miss_position[10:2]}),
+        .value        ({window_read_enable, window_read_address})
+    );
+
+    // Loop state
+    // This copy compares in every lane of compare_lane, because the token stage needs the hit
+    // of the last byte and of the byte at the length cap too. Those hits end the match.
+    match_select #(
+        .WIDTH (30)
+    ) u_state_select (
+        .window_data  (window_read_data),
+        .compare_byte (compare_byte),
+        .lane_select  (compare_lane),
+        .hit_value    ({1'b1, compare_open ? hit_state : miss_state}),
+        .miss_value   ({1'b0, miss_state}),
+        .value        ({window_hit, next_enable, next_position, next_length, next_lane, next_select})
+    );
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             compare_valid <= 1'b0;
             compare_enable <= 1'b0;
             match_length <= '0;
+            compare_lane <= '0;
+            lane_select <= '0;
         end else begin
             compare_valid <= check_valid;
-            if (check_valid) begin
-                compare_enable <= continue_select | candidate_ok;
-            end
-            if (compare_valid) begin
-                match_length <= extend ? match_length + 9'd1 : 9'd0;
-            end
+            compare_enable <= next_enable;
+            match_length <= next_length;
+            compare_lane <= next_lane;
+            lane_select <= next_select;
         end
     end
 
@@ -342,7 +394,7 @@ module deflate_engine #(
 
     always_ff @(posedge gated_clk) begin
         if (compare_valid) begin
-            token_hit <= compare_enable & window_hit;
+            token_hit <= window_hit;
             token_last <= compare_last;
             token_length <= match_length;
             token_distance <= match_distance;
@@ -551,6 +603,14 @@ module deflate_engine #(
     assert property (@(posedge gated_clk) disable iff (!rst_n)
         (32'(header_pending) + 32'(flush_first) + 32'(flush_second) + 32'(stored_byte) + 32'(coded_valid)) <= 1)
     else $error("two beats for the bit packer in one cycle");
+
+    assert property (@(posedge gated_clk) disable iff (!rst_n)
+        compare_lane == ({4{compare_valid & compare_enable}} & (4'b0001 << compare_position[1:0])))
+    else $error("compare lane out of step with the compare position");
+
+    assert property (@(posedge gated_clk) disable iff (!rst_n)
+        lane_select == (compare_lane & {4{compare_open}}))
+    else $error("lane select out of step with the compare");
 
     assert property (@(posedge clk) disable iff (!rst_n)
         !in_valid || busy || start)
