@@ -1,0 +1,174 @@
+# caledonia_enc
+
+.DEFAULT_GOAL := place
+
+# ---------------------------------------------------------------------------------------------
+# Physical flow: synthesis to placement
+#
+#   make synth floorplan pdn scan place     each stage saves a database in $(BUILD_DIR)
+#   make check-floorplan                    holds the placed block to the floorplan and scan plan
+#
+# A stage reruns when the checksum of its script, inputs and settings changes, never on file
+# dates alone. Set BUILD_DIR and DESIGN_JSON to run the flow on another netlist.
+# ---------------------------------------------------------------------------------------------
+
+DESIGN ?= caledonia_enc
+DESIGN_JSON ?= design.json
+BUILD_DIR ?= build/$(DESIGN)
+THREADS ?= 8
+SDC ?= constraints/func.sdc
+GLOBAL_PLACEMENT_ARGS ?=
+
+include flow/settings.mk
+
+FLOW_DIR := flow
+STAGE_DIR := $(BUILD_DIR)
+TECH_DIR := $(BUILD_DIR)/tech
+REPORT_DIR := $(BUILD_DIR)/reports
+LOG_DIR := $(BUILD_DIR)/logs
+STAMP_DIR := $(BUILD_DIR)/stamps
+
+SLOW_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(SLOW_CORNER).lib
+FAST_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(FAST_CORNER).lib
+SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),$(TECH_DIR)/$(macro).lib)
+SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(TECH_DIR)/$(macro).lef)
+SLOW_LIBS := $(SLOW_LIB) $(SRAM_LIBS)
+FAST_LIBS := $(FAST_LIB) $(SRAM_LIBS)
+DESIGN_SOURCES := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(d["top"], *d["files"], *(d.get("inc") or []))' $(DESIGN_JSON))
+RTL_FILES := $(filter %.sv %.v %.svh %.vh,$(DESIGN_SOURCES))
+
+export DESIGN DESIGN_JSON FLOW_DIR STAGE_DIR TECH_DIR REPORT_DIR SDC FLOW_HOME
+export PLATFORM_DIR TECH_LEF SC_LEF SRAM_MACROS SRAM_LEFS SRAM_LIBS SLOW_LIB SLOW_LIBS FAST_LIBS
+export CLOCK_PERIOD_PS KEEP_MODULES
+export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO MACRO_CHANNEL NORTH_STRIP WINDOW_LIFT WINDOW_END_GAP
+export RECT_BUFFER_ORIENT HASH_TABLE_ORIENT WEST_WINDOW_ORIENT EAST_WINDOW_ORIENT PIXEL_PIN_SPAN STREAM_PIN_SPAN TAP_DISTANCE
+export SIGNAL_LAYERS CLOCK_LAYERS
+export PLACE_DENSITY GLOBAL_PLACEMENT_ARGS
+
+# A stage's output is removed when its script fails, so that make runs the stage again.
+.DELETE_ON_ERROR:
+define openroad
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	openroad -no_init -exit -threads $(THREADS) -log $(LOG_DIR)/$(1).log $(FLOW_DIR)/$(1).tcl > /dev/null \
+		|| { tail -n 20 $(LOG_DIR)/$(1).log; exit 1; }
+endef
+
+# stage inputs
+OPENROAD_COMMON := $(FLOW_DIR)/common.tcl $(SDC) /opt/signoff/sdc.tcl $(TECH_DIR)/dont_use.txt $(SLOW_LIBS) $(FAST_LIB)
+TECH_INPUTS := $(wildcard $(FLOW_DIR)/tech/*.py) $(SLOW_LIB) $(SC_LEF) \
+	$(foreach macro,$(SRAM_MACROS),$(SRAM_KIT)/lef/$(macro).lef $(wildcard $(SRAM_KIT)/lib/$(macro)_TT_*.lib))
+SYNTH_INPUTS = $(FLOW_DIR)/synth.tcl $(RTL_FILES) $(TECH_DIR)/dont_use.txt $(SLOW_LIB) $(SRAM_LIBS)
+FLOORPLAN_INPUTS := $(FLOW_DIR)/floorplan.tcl $(BUILD_DIR)/synth.v $(OPENROAD_COMMON) $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS)
+PDN_INPUTS := $(FLOW_DIR)/pdn.tcl $(BUILD_DIR)/floorplan.odb $(OPENROAD_COMMON)
+SCAN_INPUTS := $(FLOW_DIR)/scan.tcl $(BUILD_DIR)/pdn.odb $(OPENROAD_COMMON)
+PLACE_INPUTS := $(FLOW_DIR)/place.tcl $(BUILD_DIR)/scan.odb $(OPENROAD_COMMON)
+
+# stage settings, so that a changed value reruns the stage
+TECH_SETTINGS = $(SRAM_MACROS)
+SYNTH_SETTINGS = $(DESIGN_SOURCES) $(CLOCK_PERIOD_PS) $(KEEP_MODULES)
+FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL) $(NORTH_STRIP) \
+	$(WINDOW_LIFT) $(WINDOW_END_GAP) $(RECT_BUFFER_ORIENT) $(HASH_TABLE_ORIENT) $(WEST_WINDOW_ORIENT) \
+	$(EAST_WINDOW_ORIENT) $(PIXEL_PIN_SPAN) $(STREAM_PIN_SPAN) $(TAP_DISTANCE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)
+PDN_SETTINGS =
+SCAN_SETTINGS =
+PLACE_SETTINGS = $(PLACE_DENSITY) $(GLOBAL_PLACEMENT_ARGS)
+
+# The stamp holds a checksum of the stage's inputs and settings, and is rewritten only when
+# that changes. Its date then tells make whether the stage must run.
+define stamp
+	@mkdir -p $(STAMP_DIR)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: tech synth floorplan pdn scan place check-floorplan clean-flow FORCE
+
+tech: $(TECH_DIR)/dont_use.txt
+synth: $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/floorplan.odb
+pdn: $(BUILD_DIR)/pdn.odb
+scan: $(BUILD_DIR)/scan.odb
+place: $(BUILD_DIR)/placed.odb
+
+$(STAMP_DIR)/tech.sum: FORCE
+	$(call stamp,$(TECH_INPUTS),$(TECH_SETTINGS))
+
+$(TECH_DIR)/dont_use.txt: $(STAMP_DIR)/tech.sum
+	@mkdir -p $(LOG_DIR)
+	python3 $(FLOW_DIR)/tech/cells.py --liberty $(SLOW_LIB) --lef $(SC_LEF) --out $(TECH_DIR) > $(LOG_DIR)/tech.log
+	python3 $(FLOW_DIR)/tech/sram_views.py --kit $(SRAM_KIT) --out $(TECH_DIR) $(SRAM_MACROS) >> $(LOG_DIR)/tech.log
+	@tail -n 5 $(LOG_DIR)/tech.log
+
+$(SRAM_LIBS) $(SRAM_LEFS): $(TECH_DIR)/dont_use.txt
+
+$(STAMP_DIR)/synth.sum: $(TECH_DIR)/dont_use.txt FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(BUILD_DIR)/synth.v: $(STAMP_DIR)/synth.sum
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	yosys -q -l $(LOG_DIR)/synth.log -c $(FLOW_DIR)/synth.tcl
+	@grep -i "chip area\|cells$$" $(BUILD_DIR)/synth_stat.txt | tail -n 3
+
+$(STAMP_DIR)/floorplan.sum: $(BUILD_DIR)/synth.v FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
+
+$(BUILD_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan.sum
+	$(call openroad,floorplan)
+	@cat $(REPORT_DIR)/floorplan.txt
+
+$(STAMP_DIR)/pdn.sum: $(BUILD_DIR)/floorplan.odb FORCE
+	$(call stamp,$(PDN_INPUTS),$(PDN_SETTINGS))
+
+$(BUILD_DIR)/pdn.odb: $(STAMP_DIR)/pdn.sum
+	$(call openroad,pdn)
+
+$(STAMP_DIR)/scan.sum: $(BUILD_DIR)/pdn.odb FORCE
+	$(call stamp,$(SCAN_INPUTS),$(SCAN_SETTINGS))
+
+$(BUILD_DIR)/scan.odb: $(STAMP_DIR)/scan.sum
+	$(call openroad,scan)
+	@cat $(REPORT_DIR)/scan.txt
+
+$(STAMP_DIR)/place.sum: $(BUILD_DIR)/scan.odb FORCE
+	$(call stamp,$(PLACE_INPUTS),$(PLACE_SETTINGS))
+
+$(BUILD_DIR)/placed.odb: $(STAMP_DIR)/place.sum
+	$(call openroad,place)
+	@cat $(REPORT_DIR)/place_timing.txt
+
+check-floorplan: $(BUILD_DIR)/placed.odb
+	openroad -python -exit scripts/check_floorplan.py --settings flow/settings.mk --odb $< \
+		--floorplan-report $(REPORT_DIR)/floorplan.txt --scan-report $(REPORT_DIR)/scan.txt
+
+clean-flow:
+	rm -rf $(BUILD_DIR)/stamps $(BUILD_DIR)/*.odb $(BUILD_DIR)/synth.v
+
+# ---------------------------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------------------------
+# Checks
+#
+#   make ci          model tests, the function checks, the flow through placement, the early
+#                    sign-off run and the floorplan check (the test command of CI)
+# ---------------------------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CORES ?= 6
+
+.PHONY: ci ci-function ci-flow model-tests cases
+
+model-tests:
+	python3 -m unittest discover -s tests -p 'test_*.py'
+
+cases:
+	python3 -m model.generate_cases
+
+ci-function: model-tests
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+
+ci-flow: place check-floorplan
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/placed.odb -j $(SIGNOFF_CORES) --out build/signoff/early
+
+# The function checks and the flow run side by side: 8 flow threads and 6 simulation cores.
+ci:
+	$(MAKE) -j 2 ci-function ci-flow
