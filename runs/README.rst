@@ -1,0 +1,111 @@
+Runs
+====
+
+Every flow run that decided something. Timing is at placement with ideal clocks, scan flops,
+clock gates, 5% OCV, 10% on the SRAMs and the specification's uncertainty, setup at
+ss_100C_1v60 and hold at ff_n40C_1v95. SRAM timing rests on typical-only Liberty, so every
+slack through a macro is an estimate. No run has reached global routing, so overflow and DRC
+counts are not available yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Stage
+     - core_clk WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell / macro area (mm2)
+     - Cells
+   * - P1
+     - RTL of 7eb8fb6, HASH_HEADS 64
+     - placement
+     - -2.175
+     - -88.104
+     - 0.105
+     - n/a
+     - n/a
+     - 0.689 / 1.898
+     - 90,714 synthesized
+   * - P2
+     - engine loop rewritten inside ``deflate_engine``, HASH_HEADS 64
+     - placement
+     - -1.025
+     - -11.229
+     - 0.154
+     - n/a
+     - n/a
+     - 0.693 / 1.898
+     - 91,282 synthesized
+   * - P3
+     - compare and select in ``match_select`` (RTL of 318f2d9 with HASH_HEADS 64)
+     - placement
+     - 0.749
+     - 0.000
+     - 0.154
+     - n/a
+     - n/a
+     - 0.693 / 1.898
+     - 92,822 synthesized
+   * - P4
+     - commit c679f07 (HASH_HEADS 32), clean checkout, ``make ci``
+     - placement
+     - 0.176
+     - 0.000
+     - 0.154
+     - n/a
+     - n/a
+     - 0.639 / 1.898
+     - 84,482 synthesized, 87,638 placed
+
+Records: `match loop`_ (P1 to P3) and `first clean placement`_ (P4).
+
+Match loop
+----------
+
+P1 was the first placement of the full RTL. Every failing path was a deflate engine's match
+loop, from the window SRAM's read data after the falling edge to the same SRAM's ``addr1``
+pins. The tool's own lines for the worst one:
+
+.. code-block:: text
+
+   7.333 v u_engine_2.u_window.u_macro/clk1 (fall)
+   7.904 v u_engine_2.u_window.u_macro/dout1[23]
+   11.549 ^ _117692_/Y (sky130_fd_sc_hd__a311oi_4)      fanout 9
+   12.919 ^ _117700_/X (sky130_fd_sc_hd__buf_2)         fanout 10
+   15.005 ^ u_engine_2.u_window.u_macro/addr1[2]
+   -2.175   slack (VIOLATED)
+
+The loop had 13 cells after the read data and two heavily loaded select nets. We rewrote it so
+that the four lanes are compared in parallel, a registered one-hot lane select reduces them to
+one hit bit, and that bit is the only select of a 2:1 mux between two addresses prepared a
+cycle ahead. P2 placed that version at -1.025 ns. Its cells were still minimum size, because
+the engine is mapped as one module and the mapper saw the SRAM data arrive at the clock edge,
+so the loop looked short. P3 moved the compare, reduce and mux into their own module,
+``match_select``, which the mapper then sizes as the critical path, and closed the loop with
+0.749 ns to spare. A lockstep unit bench of the old and new engines over 2.0 million window
+reads found no difference, and the top-level bench passed on both.
+
+First clean placement
+---------------------
+
+P4 is ``make ci`` on a clean checkout of c679f07, with ``HASH_HEADS`` at 32. It took 14 minutes
+on the machine (8 flow threads beside 6 simulation cores). Every function check, the early
+sign-off run and the 58 floorplan checks passed. The worst core_clk path is still a match loop,
+now ending at ``csb1`` of engine 1's window through the wrapper's inverter
+(``reports/c679f07_worst_core_path.txt``).
+
+.. code-block:: text
+
+   core_clk setup WNS at ss_100C_1v60: 0.176 ns
+   out_clk setup WNS at ss_100C_1v60: 5.447 ns
+   setup TNS at ss_100C_1v60: 0.000 ns
+   hold WNS at ff_n40C_1v95: 0.154 ns
+
+Not checked in P4: the clock tree, routing, extracted parasitics and the ``shift`` mode's
+timing. 91 pins remain up to 0.02 ns over the 1.0 ns slew limit that the SDC sets.
+
+.. image:: placed_c679f07.png

@@ -7,7 +7,7 @@ filtered data on four deflate engines with fixed Huffman codes, and sends each r
 packet on a 64-bit AXI4-Stream at 62.5 MHz. It is one flat sky130hd level with seven SRAM
 macros, built with our own Yosys and OpenROAD flow.
 
-![Placed layout](runs/LAYOUT_PNG)
+![Placed layout](runs/placed_c679f07.png)
 
 The block is not signed off. It has been placed, not routed, and the figures below come from
 placement and from the RTL testbench.
@@ -16,14 +16,14 @@ placement and from the RTL testbench.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at ss 100C 1.60 V | 13.333 ns, WNS >= 0 | PLACED_WNS | PLACED_REF |
-| Output clock, setup at ss | 16.0 ns, WNS >= 0 | OUT_WNS | PLACED_REF |
-| Hold at ff -40C 1.95 V | >= 0 | HOLD_WNS | PLACED_REF |
-| Engine rate (bytes per 1,000 offered cycles) | >= 1000 | RATE | BENCH_REF |
-| Two rectangles compressing at once | yes | yes (19 overlapping pairs) | BENCH_REF |
-| Starting utilization | 46% | UTIL | PLACED_REF |
-| Placed cells | about 38,000 | CELLS | PLACED_REF |
-| Scan chains | 8 | not stitched yet | |
+| Core clock, setup at ss 100C 1.60 V | 13.333 ns, WNS >= 0 | +0.176 ns at placement, ideal clocks | c679f07, P4 |
+| Output clock, setup at ss | 16.0 ns, WNS >= 0 | +5.447 ns at placement | c679f07, P4 |
+| Hold at ff -40C 1.95 V | >= 0 | +0.154 ns at placement, before hold repair | c679f07, P4 |
+| Engine rate (bytes per 1,000 offered cycles) | >= 1000 | 999, resolution 7, measured from the ports (open) | c679f07, bench run `workload` |
+| Two rectangles compressing at once | yes | yes, 19 overlapping pairs | c679f07, bench run `workload` |
+| Starting utilization | 46% | 45.9% (core 4,700 x 1,175 um) | c679f07, P4 |
+| Placed cells | about 38,000 | 87,638 (84,482 synthesized, HASH_HEADS 32) | c679f07, P4 |
+| Scan chains | 8 | 14,906 scan flops, chains not stitched yet | c679f07, P4 |
 | Static IR drop | within 3% per rail | not measured yet | |
 | Correlation, estimated against extracted delay | 10% on 95% of nets over 100 um | not measured yet | |
 | Correlation, global-route against sign-off slack | 0.4 ns on the 1,000 worst endpoints | not measured yet | |
