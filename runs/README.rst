@@ -108,4 +108,8 @@ now ending at ``csb1`` of engine 1's window through the wrapper's inverter
 Not checked in P4: the clock tree, routing, extracted parasitics and the ``shift`` mode's
 timing. 91 pins remain up to 0.02 ns over the 1.0 ns slew limit that the SDC sets.
 
+The picture below is drawn from the placed database by ``scripts/layout_picture.py`` (macros
+black, cells colored by unit: engines 0 to 3 red, orange, green and blue, color counter yellow,
+feeders purple, formatter teal, output FIFO dark blue).
+
 .. image:: placed_c679f07.png
