@@ -78,17 +78,20 @@ First review
      - high
      - The window word is compared from the SRAM's output in the second half of the cycle and
        the decision picks the next address before the edge
-     - ``incompressible`` (short matches at every offset); placed timing of the match loop
+     - ``incompressible`` (short matches at every offset); match loop met at placement in runs
+       P3 and P4 (+0.176 ns)
    * - 11
      - ``pix_ready`` cannot follow a hash collision in the same cycle
      - medium
      - ``pix_ready`` from a flop with a two-word skid buffer ahead of the lookup
      - ``random``, ``backpressure`` (probe stalls with ``pix_valid`` held high); port timing at ss
+       met at placement in run P4
    * - 12
      - The windows' lower-edge pins face the core edge with no room to route
      - medium
      - Windows 40 um above the south core edge
-     - floorplan check in CI; global route at the windows (open until the first routed run)
+     - floorplan check in CI (window lift 40.8 um in run P4); global route at the windows is
+       still open
 
 Second review
 -------------
@@ -141,4 +144,5 @@ Second review
      - medium
      - Duty cycle of 45% to 55% specified at the port; ``core_clk`` constrained with its falling
        edge at 7.333 ns
-     - placed timing of the match loop in the ``func`` mode
+     - match loop timed against the 7.333 ns falling edge in the ``func`` mode, met at
+       placement in run P4
