@@ -62,6 +62,7 @@
       "+test=encodings",
       "+test=streams",
       "+test=incompressible",
+      "+test=overlap",
       "+test=backpressure +seed=3",
       "+test=reset_core",
       "+test=reset_out",

@@ -30,7 +30,8 @@ First review
      - A rectangle takes another stream when the one before it took its usual stream, so the two
        buffers always compress at once. The rule uses arrival order only, so the output is
        predictable
-     - ``streams``, ``workload`` (concurrency figure)
+     - ``streams``, ``overlap`` (every ordered pair of streams at once), ``workload``
+       (concurrency figure)
    * - 3
      - Write-back slower than the engine on incompressible data (9/8 byte a cycle against one
        byte a lane-3 write)

@@ -310,6 +310,10 @@ read as a header. After an output reset ends, ``pix_ready`` rises again within f
 the data path leaving reset. The first rectangle whose header is accepted after ``pix_ready``
 has risen is encoded normally, with a zlib header on its stream.
 
+In test mode (``test_mode`` high) the reset synchronizers are bypassed, so that scan controls
+the registers' resets. Each reset pin then acts on its registers directly, and a reset ends at
+the pin's release instead of two cycles later. The outcome of each reset is as in the table above.
+
 Shared resources
 ----------------
 

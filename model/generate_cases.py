@@ -717,6 +717,176 @@ def case_workload(rng):
     return stim.words
 
 
+def unmatched_bytes(rng, stream, length, allowed):
+    """Bytes whose every candidate fails on its first byte, so the engine sends literals only
+    and its latency does not depend on the data. allowed(data) gives the values the next byte
+    may take. The stream state is updated only when the bytes are found."""
+    window = bytearray(stream.window)
+    heads = list(stream.heads)
+    data = []
+    while len(data) < min(2, length):
+        data.append(rng.choice(allowed(data)))
+    for i in range(length):
+        total = stream.count + i
+        position = total % model.WINDOW
+        if i + 2 < length:
+            values = allowed(data)
+            tries = [rng.choice(values) for _ in range(8)] + rng.sample(values, len(values))
+            for value in tries:
+                head = model.head_index(data[i], data[i + 1], value, stream.hash_heads)
+                if heads[head] is None:
+                    break
+                distance = (position - heads[head]) % model.WINDOW
+                if distance < 1 or distance > min(model.MAX_DISTANCE, total):
+                    break
+                if window[(position - distance) % model.WINDOW] != data[i]:
+                    break
+            else:
+                return None
+            data.append(value)
+            heads[head] = position
+        window[position] = data[i]
+    stream.window = window
+    stream.heads = heads
+    stream.count += length
+    return data
+
+
+def unprobed_colors(rng, count):
+    """Colors with different hashes, so that counting them never probes a second entry."""
+    colors = []
+    while len(colors) < count:
+        color = random_color(rng)
+        if model.color_hash(color) not in {model.color_hash(other) for other in colors}:
+            colors.append(color)
+    return colors
+
+
+def bright_values(data):
+    return BRIGHT
+
+
+def first_appearance_values(count):
+    """Palette indices, each new one in order of first appearance, and every one of them in by
+    byte 2 x count at the latest."""
+    def allowed(data):
+        seen = max(data, default=-1) + 1
+        if seen == count:
+            return range(count)
+        if len(data) >= count + seen:
+            return [seen]
+        return list(range(seen)) + [seen] * max(seen, 1)
+    return allowed
+
+
+CALIBRATION_SIZES = {
+    model.COPY: [(128, 1), (320, 1), (512, 1)],
+    model.PALETTE: [(128, 1), (320, 1), (512, 1)],
+    model.GRADIENT: [(96, 1), (96, 3), (96, 5)],
+}
+CALIBRATION_COLORS = 24
+CALIBRATION_PLAN = [(model.COPY, 0), (model.COPY, 1), (model.PALETTE, 2), (model.GRADIENT, 3), (model.PALETTE, 2)]
+
+
+def case_calibration(rng, rounds=12):
+    """Engine-rate calibration: literal-only rectangles at three sizes for each engine. Each round
+    is copy, copy, indexed, gradient, indexed, which the stream rule spreads over streams 0, 1, 2,
+    3 and 2. The first round takes the zlib resets, and later rounds go through the sizes."""
+    stim = Stimulus(rng)
+    streams = [model.DeflateStream() for _ in range(4)]
+    palette_indices = first_appearance_values(CALIBRATION_COLORS)
+    for round_number in range(rounds + 1):
+        for position, (encoding, stream) in enumerate(CALIBRATION_PLAN):
+            size = 0 if round_number == 0 else (round_number + (position == 4)) % 3
+            width, height = CALIBRATION_SIZES[encoding][size]
+            count = width * height
+            if encoding == model.PALETTE:
+                colors = unprobed_colors(rng, CALIBRATION_COLORS)
+                data = None
+                while data is None:
+                    data = unmatched_bytes(rng, streams[stream], count, palette_indices)
+                pixels = [colors[index] for index in data]
+            else:
+                data = None
+                while data is None:
+                    data = unmatched_bytes(rng, streams[stream], 3 * count, bright_values)
+                if encoding == model.COPY:
+                    pixels = pixels_from_bytes(data)
+                else:
+                    pixels = inverse_gradient(data, width, height)
+            stim.rectangle(width, height, pixels)
+    return stim.words
+
+
+def check_calibration(rectangles):
+    """Every rectangle goes to its planned stream with literals only, and each engine sees all
+    three sizes."""
+    sizes = [set() for _ in range(4)]
+    for number, rect in enumerate(rectangles):
+        encoding, stream = CALIBRATION_PLAN[number % len(CALIBRATION_PLAN)]
+        assert (rect.encoding, rect.stream) == (encoding, stream), (number, rect.encoding, rect.stream)
+        assert rect.compressed is not None and rect.reset == (number < 4), number
+        assert all(isinstance(token, int) for token in rect.tokens), number
+        assert all(length == 0 for _, length, _ in rect.runs), number
+        if encoding == model.PALETTE:
+            assert len(rect.palette) == CALIBRATION_COLORS, number
+        if not rect.reset:
+            sizes[stream].add(len(rect.filtered))
+    assert all(len(found) == 3 for found in sizes), sizes
+
+
+OVERLAP_PAIRS = [(first, second) for first in range(4) for second in range(4) if first != second]
+
+
+def case_overlap(rng):
+    """Two rectangles compressed at once on every ordered pair of streams. The first is long to
+    compress but short to send, and the second is long to compress, so that it ends well after
+    the first. A short rectangle goes before each pair, so that its buffer is free again at once
+    and the second follows the first without a wait: a fill, which leaves the next rectangle on
+    its usual stream, then a stored copy on stream 0 when the first is a copy on stream 1."""
+    stim = Stimulus(rng)
+
+    def copy(first):
+        if first:
+            tile = same_hash_colors(rng, rng.randrange(256), 5)
+            stim.rectangle(512, 1, [tile[k % 5] for k in range(512)])
+        else:
+            stim.rectangle(512, 1, noise(rng, 512) if rng.random() < 0.5 else runs(rng, 512))
+
+    def bitmap(first):
+        stim.rectangle(64, 8, indexed(rng, 64, 8, distinct_colors(rng, 2), "random"))
+
+    def palette(first):
+        if first:
+            stim.rectangle(32, 16, indexed(rng, 32, 16, distinct_colors(rng, 4), "blocks"))
+        else:
+            stim.rectangle(32, 16, indexed(rng, 32, 16, distinct_colors(rng, rng.randint(12, 40)), "random"))
+
+    def gradient(first):
+        if first:
+            stim.rectangle(96, 5, smooth(rng, 96, 5, 0))
+        elif rng.random() < 0.5:
+            stim.rectangle(96, 5, smooth(rng, 96, 5, 3))
+        else:
+            stim.rectangle(64, 8, bright_gradient(rng, 64, 8))
+
+    # twice, an odd number of rectangles apart, so that each long rectangle also lands in the
+    # other buffer
+    usual = {0: copy, 1: copy, 2: palette, 3: gradient}
+    for shift in (False, True):
+        if shift and sum(1 for word in stim.words if word >> 28 == 1) % 2 == 0:
+            stim.rectangle(8, 8, solid(8, 8, random_color(rng)))
+        for first, second in OVERLAP_PAIRS:
+            stim.rectangle(8, 8, solid(8, 8, random_color(rng)))
+            if first == 1:
+                stim.config((model.ENABLE, 0x0))
+                stim.rectangle(2, 1, noise(rng, 2))
+                stim.config((model.ENABLE, 0xF))
+            usual[first](True)
+            (bitmap if second == 1 and first != 0 else usual[second])(False)
+    return stim.words
+
+
 RANDOM_KINDS = ["solid", "two", "palette", "many_palette", "smooth", "noise", "bright", "text", "ramp",
                 "same_hash", "repeat"]
 
@@ -852,6 +1022,13 @@ def generate(directory=CASES_DIRECTORY):
     check_incompressible(rectangles)
     rectangles = write_case(directory, "workload", case_workload(random.Random(404)), model.Encoder())
     assert {rect.encoding for rect in rectangles} == set(range(5))
+    rectangles = write_case(directory, "calibration", case_calibration(random.Random(707)),
+                            model.Encoder(trace=True))
+    check_calibration(rectangles)
+    rectangles = write_case(directory, "overlap", case_overlap(random.Random(808)), model.Encoder())
+    pairs = [(rect.stream, following.stream) for rect, following in zip(rectangles, rectangles[1:])
+             if rect.width * rect.height >= 480 and following.width * following.height >= 480]
+    assert pairs == OVERLAP_PAIRS * 2, pairs
     write_case(directory, "random_1", case_random(random.Random(1), 20000), model.Encoder())
     write_case(directory, "random_2", case_random(random.Random(2), 20000), model.Encoder())
 

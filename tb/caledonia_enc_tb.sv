@@ -20,6 +20,7 @@ module caledonia_enc_tb;
         real       first_ns;
         real       last_ns;
         real       beat_ns;
+        real       end_ns;
         encoding_t encoding;
         int        stream;
         bit        reset_taken;
@@ -317,7 +318,7 @@ module caledonia_enc_tb;
         end else if (word[31:28] == 4'h1) begin
             if (word[9:0] != 0 && word[25:16] != 0 && word[9:0] * word[25:16] <= 512) begin
                 record = '{width: int'(word[9:0]), height: int'(word[25:16]), pixels_taken: 0,
-                           first_ns: 0.0, last_ns: 0.0, beat_ns: 0.0, encoding: Unknown,
+                           first_ns: 0.0, last_ns: 0.0, beat_ns: 0.0, end_ns: 0.0, encoding: Unknown,
                            stream: -1, reset_taken: 1'b0, filtered: 0, isolated: calibrating,
                            done: 1'b0};
                 parse_rect = records.size();
@@ -354,10 +355,11 @@ module caledonia_enc_tb;
             out_low_core_edges = 0;
         end
 
-        // pix_ready low while the core or the data path is in reset
+        // pix_ready low while the core or the data path is in reset, which in test mode ends at
+        // the pin's release
         in_reset = core_low_edges >= 2 || out_low_core_edges >= 2
-                || (core_reset_seen && core_high_edges >= 1 && core_high_edges <= 2)
-                || (datapath_reset_seen && out_high_core_edges >= 1 && out_high_core_edges <= 2);
+                || (!test_mode && core_reset_seen && core_high_edges >= 1 && core_high_edges <= 2)
+                || (!test_mode && datapath_reset_seen && out_high_core_edges >= 1 && out_high_core_edges <= 2);
         if (core_cycle > 2 && $isunknown(pix_ready))
             fail("pix_ready is unknown");
         if (in_reset && pix_ready !== 1'b0)
@@ -440,6 +442,7 @@ module caledonia_enc_tb;
         record = records[packet];
         control = received[0];
         record.beat_ns = packet_offer_ns;
+        record.end_ns = $realtime;
         record.done = 1'b1;
         if (control == 8'h80) begin
             record.encoding = Fill;
@@ -564,7 +567,8 @@ module caledonia_enc_tb;
             out_reset_acted = 1'b1;
 
         // enc_tvalid low while the output side is in reset
-        in_reset = out_low_edges >= 2 || (out_reset_acted && out_high_edges >= 1 && out_high_edges <= 2);
+        in_reset = out_low_edges >= 2
+                || (!test_mode && out_reset_acted && out_high_edges >= 1 && out_high_edges <= 2);
         if (out_reset_acted && $isunknown(enc_tvalid))
             fail("enc_tvalid is unknown");
         if (in_reset && enc_tvalid !== 1'b0)
@@ -609,106 +613,118 @@ module caledonia_enc_tb;
 
     // Engine rate. The calibration pass sends every rectangle alone, with enc_tready high, so
     // the time from its last pixel to its packet's first beat is a latency plus the engine's
-    // time for the filtered bytes: compression starts only once the encoding is known, and
-    // the compact length comes before the data. The slope of that time against the filtered
-    // length, between two rectangles of one engine, encoding and zlib-header state, is the
-    // engine's cycles per byte. We take the median over all pairs at least MinPairSpread
-    // bytes apart, because a few rectangles come out 15 to 40 cycles late whatever their
-    // size. Each time is quantized by the out_clk edges and the FIFO synchronizer to about
-    // one core cycle, and the resolution printed is the half-width of a 95% interval of that
-    // median. Bitmap rectangles are left out, because a bitmap byte packs up to eight pixels
-    // and its feeder may offer bytes less often than once a cycle, which the ports cannot
-    // tell from a slow engine.
-    localparam int MinPairSpread = 100;
-    localparam int TargetPairs = 40;
-    localparam int CalibrationCycles = 300000;
-    longint calibration_end = 0;
-
+    // time for the filtered bytes: compression starts only once the encoding is known, and the
+    // compact length comes before the data. The calibration case holds literals only, so that
+    // the latency does not depend on the data, at three sizes for each engine and with each
+    // size repeated while the out_clk phase drifts. We fit one slope for each engine by least
+    // squares, with an intercept for each encoding, over the rectangles that take no zlib
+    // header. The resolution printed is the half-width of a 95% interval of the rate, from the
+    // scatter about the fit, which holds the out_clk and FIFO synchronizer quantization.
+    // Bitmap rectangles are left out, because a bitmap byte packs up to eight pixels and its
+    // feeder may offer bytes less often than once a cycle.
     typedef struct {
         int  samples;
-        int  pairs;
+        int  sizes;
         real rate;
         real error;
         real latency;
+        real scatter;
     } engine_fit_t;
 
     function automatic bit usable(input int r, input int engine);
         return records[r].done && records[r].isolated && records[r].stream == engine
-            && records[r].filtered >= 12 && records[r].encoding inside {Copy, Gradient, Indexed};
+            && !records[r].reset_taken && records[r].filtered >= 12
+            && records[r].encoding inside {Copy, Gradient, Indexed};
     endfunction
 
     function automatic real cycles_after(input int r);
         return (records[r].beat_ns - records[r].last_ns) / core_period;
     endfunction
 
+    function automatic int fit_class(input encoding_t encoding);
+        case (encoding)
+            Copy: return 0;
+            Gradient: return 1;
+            default: return 2;
+        endcase
+    endfunction
+
     function automatic engine_fit_t fit_engine(input int engine);
         engine_fit_t fit;
         int  chosen [$];
-        real slopes [$];
-        real offsets [$];
-        int  first;
-        int  second;
-        int  spread;
+        int  lengths [$];
+        int  count [3];
+        real sum_x [3];
+        real sum_y [3];
+        int  classes;
+        int  freedom;
+        int  c;
+        real x;
+        real y;
+        real sxx;
+        real sxy;
         real slope;
-        real margin;
-        int  low;
-        int  high;
+        real residual;
+        real squares;
+        real spread;
+        real quantile;
 
-        fit = '{samples: 0, pairs: 0, rate: 0.0, error: 0.0, latency: 0.0};
-        foreach (records[r])
-            if (usable(r, engine))
-                chosen.push_back(r);
-        fit.samples = chosen.size();
-        for (int i = 0; i < chosen.size(); i++) begin
-            for (int j = i + 1; j < chosen.size(); j++) begin
-                first = chosen[i];
-                second = chosen[j];
-                if (records[first].encoding != records[second].encoding
-                    || records[first].reset_taken != records[second].reset_taken)
-                    continue;
-                spread = records[second].filtered - records[first].filtered;
-                if (spread < MinPairSpread && spread > -MinPairSpread)
-                    continue;
-                slopes.push_back((cycles_after(second) - cycles_after(first)) / spread);
-            end
+        fit = '{samples: 0, sizes: 0, rate: 0.0, error: 0.0, latency: 0.0, scatter: 0.0};
+        count = '{0, 0, 0};
+        sum_x = '{0.0, 0.0, 0.0};
+        sum_y = '{0.0, 0.0, 0.0};
+        foreach (records[r]) begin
+            if (!usable(r, engine))
+                continue;
+            chosen.push_back(r);
+            c = fit_class(records[r].encoding);
+            count[c]++;
+            sum_x[c] += records[r].filtered;
+            sum_y[c] += cycles_after(r);
+            if (!(records[r].filtered inside {lengths}))
+                lengths.push_back(records[r].filtered);
         end
-        fit.pairs = slopes.size();
-        if (fit.pairs < 3)
+        fit.samples = chosen.size();
+        fit.sizes = lengths.size();
+        classes = 0;
+        foreach (count[k])
+            if (count[k] > 0)
+                classes++;
+        freedom = fit.samples - classes - 1;
+        if (freedom < 2 || fit.sizes < 2)
             return fit;
 
-        slopes.sort();
-        if (fit.pairs % 2 == 1)
-            slope = slopes[fit.pairs / 2];
-        else
-            slope = (slopes[fit.pairs / 2 - 1] + slopes[fit.pairs / 2]) / 2.0;
+        // common slope about each class's mean
+        sxx = 0.0;
+        sxy = 0.0;
+        foreach (chosen[i]) begin
+            c = fit_class(records[chosen[i]].encoding);
+            x = records[chosen[i]].filtered - sum_x[c] / count[c];
+            y = cycles_after(chosen[i]) - sum_y[c] / count[c];
+            sxx += x * x;
+            sxy += x * y;
+        end
+        slope = sxy / sxx;
         if (slope <= 0.0)
             return fit;
-        fit.rate = 1000.0 / slope;
 
-        margin = 0.98 * $sqrt(real'(fit.pairs));
-        low = $rtoi(fit.pairs / 2.0 - margin);
-        high = $rtoi(fit.pairs / 2.0 + margin + 0.999);
-        if (low < 0)
-            low = 0;
-        if (high > fit.pairs - 1)
-            high = fit.pairs - 1;
-        fit.error = 500.0 * (slopes[high] - slopes[low]) / (slope * slope);
-
-        foreach (chosen[i])
-            offsets.push_back(cycles_after(chosen[i]) - slope * records[chosen[i]].filtered);
-        offsets.sort();
-        fit.latency = offsets[offsets.size() / 2];
-        return fit;
-    endfunction
-
-    function automatic bit calibration_complete();
-        engine_fit_t fit;
-        for (int engine = 0; engine < 4; engine++) begin
-            fit = fit_engine(engine);
-            if (fit.pairs < TargetPairs)
-                return 1'b0;
+        squares = 0.0;
+        foreach (chosen[i]) begin
+            c = fit_class(records[chosen[i]].encoding);
+            residual = cycles_after(chosen[i]) - sum_y[c] / count[c]
+                     - slope * (records[chosen[i]].filtered - sum_x[c] / count[c]);
+            squares += residual * residual;
         end
-        return 1'b1;
+        fit.scatter = $sqrt(squares / freedom);
+        spread = fit.scatter / $sqrt(sxx);
+
+        // Student's t at 97.5%, close enough from 5 degrees of freedom up
+        quantile = 1.96 + 2.4 / freedom;
+        fit.rate = 1000.0 / slope;
+        fit.error = 1000.0 * quantile * spread / (slope * slope);
+        c = fit_class(records[chosen[0]].encoding);
+        fit.latency = sum_y[c] / count[c] - slope * sum_x[c] / count[c];
+        return fit;
     endfunction
 
     task automatic report_engine_rate();
@@ -730,11 +746,12 @@ module caledonia_enc_tb;
         for (int engine = 0; engine < 4; engine++) begin
             fit = fit_engine(engine);
             if (fit.rate == 0.0) begin
-                $display("engine %0d: not measured (%0d rectangles, %0d pairs)", engine, fit.samples, fit.pairs);
+                $display("engine %0d: not measured (%0d rectangles, %0d sizes)", engine, fit.samples, fit.sizes);
                 continue;
             end
-            $display("engine %0d: %0d rectangles, %0d pairs, rate %.1f +/- %.1f, latency %.1f cycles",
-                     engine, fit.samples, fit.pairs, fit.rate, fit.error, fit.latency);
+            $display("engine %0d: %0d rectangles, %0d sizes, rate %.2f +/- %.2f, latency %.1f cycles",
+                     engine, fit.samples, fit.sizes, fit.rate, fit.error, fit.latency);
+            $display("engine %0d: scatter about the fit %.2f cycles", engine, fit.scatter);
             measured++;
             if (lowest < 0 || fit.rate < lowest_rate) begin
                 lowest = engine;
@@ -810,11 +827,6 @@ module caledonia_enc_tb;
             if (calibrating && rect < rect_count[phase] && rect_end[phase][rect] == index) begin
                 pix_valid = 1'b0;
                 wait_packets(phase, rect + 1);
-                if (calibration_complete() || core_cycle > calibration_end) begin
-                    packet_limit[phase] = rect + 1;
-                    index++;
-                    break;
-                end
             end
         end
         pix_valid = 1'b0;
@@ -890,6 +902,49 @@ module caledonia_enc_tb;
         return most;
     endfunction
 
+    // Compression at once. The rectangles in the two buffers are compressed at once, so a
+    // packet's first beat comes no later than a fixed latency after its last pixel and its work,
+    // or soon after the packet before it ends. Both latencies are budgets, which every run meets
+    // with 50 cycles or more to spare.
+    localparam real PacketLatency = 150.0;
+    localparam real TurnLatency = 100.0;
+
+    // one filtered byte or one pixel a cycle, in the engine or, for stored data, the formatter
+    function automatic int work_cycles(input int r);
+        if (records[r].encoding == Fill)
+            return 0;
+        return (records[r].filtered > records[r].width * records[r].height)
+             ? records[r].filtered : records[r].width * records[r].height;
+    endfunction
+
+    task automatic check_start_times();
+        real base;
+        real after;
+        real late;
+        real worst;
+        int  checked;
+
+        worst = -1.0e9;
+        checked = 0;
+        foreach (records[r]) begin
+            if (!records[r].done)
+                continue;
+            base = records[r].last_ns / core_period + work_cycles(r);
+            after = 0.0;
+            if (r > 0 && records[r - 1].done)
+                after = records[r - 1].end_ns / core_period;
+            late = records[r].beat_ns / core_period - ((base + PacketLatency > after + TurnLatency)
+                                                       ? base + PacketLatency : after + TurnLatency);
+            if (late > worst)
+                worst = late;
+            checked++;
+            if (late > 0.0)
+                fail($sformatf("case %s packet %0d: first beat %.0f cycles late for compression at once",
+                               phase_name[record_phase], r, late));
+        end
+        $display("start times: %0d packets, the latest %.1f cycles inside its bound", checked, -worst);
+    endtask
+
     // Figures of a single phase
     real    phase_start_ns = 0.0;
     int     phase_start_stalls = 0;
@@ -932,12 +987,13 @@ module caledonia_enc_tb;
         drive(0, 1, word_count[0]);
         wait_packets(0, packet_limit[0]);
         idle(300);
+        check_start_times();
         report_figures(with_concurrency);
     endtask
 
-    // Workload: the case at full rate for the figures, then random_1 after a core reset with
-    // every rectangle on its own, until each engine's rate is pinned down. The workload itself
-    // cannot calibrate engine 1, which gets little but bitmap rectangles there.
+    // Workload: the case at full rate for the figures, then the calibration case after a core
+    // reset, with every rectangle on its own. The workload itself cannot calibrate engine 1,
+    // which gets little but bitmap rectangles there.
     task automatic run_workload();
         run_single(1'b1);
 
@@ -951,7 +1007,6 @@ module caledonia_enc_tb;
         input_phase = 1;
         output_phase = 1;
         calibrating = 1'b1;
-        calibration_end = core_cycle + longint'(CalibrationCycles);
         pix_data = input_word(1, 1);
         pix_valid = 1'b1;
         core_rst_n = 1'b1;
@@ -1038,6 +1093,104 @@ module caledonia_enc_tb;
         report_figures(1'b0);
     endtask
 
+    // Resets while colors probe. A core reset comes while a color is probing three hash
+    // entries, and a fill rectangle follows at once. Its beat is held, and out_rst_n must clear
+    // it. This is done in functional mode, then in test mode, where the reset synchronizers are
+    // bypassed and each reset ends at its pin's release.
+    localparam int ProbeWords = 12;
+    localparam int FillWords = 16;
+
+    function automatic logic [7:0] rotate_left(input logic [7:0] value, input int amount);
+        return (value << amount) | (value >> (8 - amount));
+    endfunction
+
+    // four colors of hash 0x5a, so that the fourth finds the other three in its way
+    function automatic logic [23:0] probed_color(input int k);
+        logic [7:0] green;
+        logic [7:0] blue;
+        green = 8'h11 + 8'(k) * 8'h22;
+        blue = 8'h22 + 8'(k) * 8'h22;
+        return {8'h5a ^ rotate_left(green, 3) ^ rotate_left(blue, 6), green, blue};
+    endfunction
+
+    task automatic reset_while_probing(input logic [23:0] color);
+        logic [31:0] header;
+        longint      released;
+        bit          taken;
+        int          waited;
+
+        // same-hash colors, the last one repeated, cut by the reset
+        offer(32'h1000_0000 | 32'(1 << 16) | 32'(4 * ProbeWords), taken);
+        for (int k = 0; k < ProbeWords; k++)
+            offer({8'h00, probed_color(k < 4 ? k : 3)}, taken);
+        header = 32'h1000_0000 | 32'(1 << 16) | 32'(FillWords);
+        #(0.2 * core_period);
+        core_rst_n = 1'b0;
+        pix_data = header;
+        repeat (2) @(posedge core_clk);
+        #(0.45 * core_period);
+        core_rst_n = 1'b1;
+        released = core_cycle;
+        last_progress = core_cycle;
+
+        // pix_ready rises within four cycles of the reset's end, and the word goes at the edge after
+        offer(header, taken);
+        if (core_cycle - released > (test_mode ? 5 : 7))
+            fail($sformatf("first word taken %0d cycles after core_rst_n rose", core_cycle - released));
+        for (int k = 0; k < FillWords; k++)
+            offer({8'h00, color}, taken);
+        pix_valid = 1'b0;
+
+        // its beat, held with enc_tready low
+        waited = 0;
+        while (enc_tvalid !== 1'b1 && waited < 300) begin
+            step();
+            waited++;
+        end
+        if (enc_tvalid !== 1'b1 || enc_tdata !== {32'h0, color[7:0], color[15:8], color[23:16], 8'h80}
+            || enc_tkeep !== 8'h0f || enc_tlast !== 1'b1 || enc_tuser !== 1'b0)
+            fail($sformatf("fill after a reset: enc_tvalid %b, enc_tdata 0x%016x, enc_tkeep 0x%02x, last %b, user %b",
+                           enc_tvalid, enc_tdata, enc_tkeep, enc_tlast, enc_tuser));
+
+        // out_rst_n takes it away at the next out_clk edge at the latest
+        #(0.3 * OutPeriod);
+        out_rst_n = 1'b0;
+        @(posedge out_clk);
+        #(0.1);
+        if (enc_tvalid !== 1'b0)
+            fail("enc_tvalid still high an out_clk edge after out_rst_n fell");
+        repeat (3) @(posedge out_clk);
+        #(0.4 * OutPeriod);
+        out_rst_n = 1'b1;
+        last_progress = core_cycle;
+        idle(10);
+    endtask
+
+    task automatic run_probe_resets();
+        ready_percent = 0;
+        idle(20);
+        reset_while_probing(24'h30_4050);
+
+        // into test mode and back under a core reset
+        #(0.3 * core_period);
+        core_rst_n = 1'b0;
+        test_mode = 1'b1;
+        repeat (4) @(posedge core_clk);
+        #(0.45 * core_period);
+        core_rst_n = 1'b1;
+        idle(8);
+        reset_while_probing(24'h60_7080);
+        #(0.3 * core_period);
+        core_rst_n = 1'b0;
+        repeat (3) @(posedge core_clk);
+        test_mode = 1'b0;
+        repeat (3) @(posedge core_clk);
+        #(0.45 * core_period);
+        core_rst_n = 1'b1;
+        ready_percent = 100;
+        idle(20);
+    endtask
+
     initial begin : main
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
@@ -1050,7 +1203,7 @@ module caledonia_enc_tb;
             output_random = 1;
 
         case (test_name)
-            "encodings", "streams", "incompressible", "workload": case_name = test_name;
+            "encodings", "streams", "incompressible", "workload", "overlap": case_name = test_name;
             "backpressure": begin
                 case_name = "encodings";
                 gap_percent = 30;
@@ -1077,7 +1230,7 @@ module caledonia_enc_tb;
         end else begin
             load_case(0, case_name);
             if (test_name == "workload")
-                load_case(1, "random_1");
+                load_case(1, "calibration");
         end
         if (errors > 0)
             $finish;
@@ -1087,7 +1240,10 @@ module caledonia_enc_tb;
 
         case (test_name)
             "workload": run_workload();
-            "reset_core": run_reset(1'b1);
+            "reset_core": begin
+                run_reset(1'b1);
+                run_probe_resets();
+            end
             "reset_out": run_reset(1'b0);
             default: run_single(1'b0);
         endcase

@@ -15,8 +15,8 @@ from model import generate_cases  # noqa: E402
 from model import tight_model as model  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
-CASE_NAMES = ["encodings", "streams", "incompressible", "workload", "random_1", "random_2",
-              "reset_core.p1", "reset_core.p2", "reset_out.p1", "reset_out.p2"]
+CASE_NAMES = ["encodings", "streams", "incompressible", "workload", "calibration", "overlap", "random_1",
+              "random_2", "reset_core.p1", "reset_core.p2", "reset_out.p1", "reset_out.p2"]
 
 
 # Input words
@@ -162,6 +162,13 @@ class CaseFiles(unittest.TestCase):
             streams = DecodedStreams(self)
             for rect in run(words, hash_heads=hash_heads):
                 streams.check(rect, rect.packet)
+
+    def test_calibration_sends_literals_only(self):
+        rects = run(read_hex(CASES / "calibration.in.hex"))
+        self.assertEqual({rect.stream for rect in rects}, {0, 1, 2, 3})
+        for rect in rects:
+            self.assertTrue(all(isinstance(token, int) for token in rect.tokens))
+            self.assertTrue(all(length == 0 for _, length, _ in rect.runs))
 
     def test_generator_reproduces_cases(self):
         with tempfile.TemporaryDirectory() as directory:
