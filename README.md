@@ -19,7 +19,7 @@ placement and from the RTL testbench.
 | Core clock, setup at ss 100C 1.60 V | 13.333 ns, WNS >= 0 | +0.176 ns at placement, ideal clocks | c679f07, P4 |
 | Output clock, setup at ss | 16.0 ns, WNS >= 0 | +5.447 ns at placement | c679f07, P4 |
 | Hold at ff -40C 1.95 V | >= 0 | +0.154 ns at placement, before hold repair | c679f07, P4 |
-| Engine rate (bytes per 1,000 offered cycles) | >= 1000 | 999, resolution 7, measured from the ports (open) | c679f07, bench run `workload` |
+| Engine rate (bytes per 1,000 offered cycles) | >= 1000 | 1000, resolution 1, measured from the ports | e7719a4, bench run `workload` |
 | Two rectangles compressing at once | yes | yes, 19 overlapping pairs | c679f07, bench run `workload` |
 | Starting utilization | 46% | 45.9% (core 4,700 x 1,175 um) | c679f07, P4 |
 | Placed cells | about 38,000 | 87,638 (84,482 synthesized, HASH_HEADS 32) | c679f07, P4 |
