@@ -3,9 +3,10 @@
 .DEFAULT_GOAL := place
 
 # ---------------------------------------------------------------------------------------------
-# Physical flow: synthesis to placement
+# Physical flow: synthesis to global route
 #
 #   make synth floorplan pdn scan place     each stage saves a database in $(BUILD_DIR)
+#   make cts groute                         clock tree with repair, then global route
 #   make check-floorplan                    holds the placed block to the floorplan and scan plan
 #
 # A stage reruns when the checksum of its script, inputs and settings changes, never on file
@@ -44,6 +45,7 @@ export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO MACRO_CHANNEL NORTH_S
 export RECT_BUFFER_ORIENT HASH_TABLE_ORIENT WEST_WINDOW_ORIENT EAST_WINDOW_ORIENT PIXEL_PIN_SPAN STREAM_PIN_SPAN TAP_DISTANCE
 export SIGNAL_LAYERS CLOCK_LAYERS
 export PLACE_DENSITY GLOBAL_PLACEMENT_ARGS
+export HOLD_MARGIN ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS
 
 # A stage's output is removed when its script fails, so that make runs the stage again.
 .DELETE_ON_ERROR:
@@ -62,6 +64,8 @@ FLOORPLAN_INPUTS := $(FLOW_DIR)/floorplan.tcl $(BUILD_DIR)/synth.v $(OPENROAD_CO
 PDN_INPUTS := $(FLOW_DIR)/pdn.tcl $(BUILD_DIR)/floorplan.odb $(OPENROAD_COMMON)
 SCAN_INPUTS := $(FLOW_DIR)/scan.tcl $(BUILD_DIR)/pdn.odb $(OPENROAD_COMMON)
 PLACE_INPUTS := $(FLOW_DIR)/place.tcl $(BUILD_DIR)/scan.odb $(OPENROAD_COMMON)
+CTS_INPUTS := $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/timing_summary.tcl $(BUILD_DIR)/placed.odb $(OPENROAD_COMMON)
+GROUTE_INPUTS := $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/timing_summary.tcl $(BUILD_DIR)/cts.odb $(OPENROAD_COMMON)
 
 # stage settings, so that a changed value reruns the stage
 TECH_SETTINGS = $(SRAM_MACROS)
@@ -72,6 +76,8 @@ FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(MACRO_H
 PDN_SETTINGS =
 SCAN_SETTINGS =
 PLACE_SETTINGS = $(PLACE_DENSITY) $(GLOBAL_PLACEMENT_ARGS)
+CTS_SETTINGS = $(HOLD_MARGIN)
+GROUTE_SETTINGS = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_CONGESTION_ITERATIONS)
 
 # The stamp holds a checksum of the stage's inputs and settings, and is rewritten only when
 # that changes. Its date then tells make whether the stage must run.
@@ -81,7 +87,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: tech synth floorplan pdn scan place check-floorplan clean-flow FORCE
+.PHONY: tech synth floorplan pdn scan place cts groute check-floorplan clean-flow FORCE
 
 tech: $(TECH_DIR)/dont_use.txt
 synth: $(BUILD_DIR)/synth.v
@@ -89,6 +95,8 @@ floorplan: $(BUILD_DIR)/floorplan.odb
 pdn: $(BUILD_DIR)/pdn.odb
 scan: $(BUILD_DIR)/scan.odb
 place: $(BUILD_DIR)/placed.odb
+cts: $(BUILD_DIR)/cts.odb
+groute: $(BUILD_DIR)/groute.odb
 
 $(STAMP_DIR)/tech.sum: FORCE
 	$(call stamp,$(TECH_INPUTS),$(TECH_SETTINGS))
@@ -135,6 +143,20 @@ $(STAMP_DIR)/place.sum: $(BUILD_DIR)/scan.odb FORCE
 $(BUILD_DIR)/placed.odb: $(STAMP_DIR)/place.sum
 	$(call openroad,place)
 	@cat $(REPORT_DIR)/place_timing.txt
+
+$(STAMP_DIR)/cts.sum: $(BUILD_DIR)/placed.odb FORCE
+	$(call stamp,$(CTS_INPUTS),$(CTS_SETTINGS))
+
+$(BUILD_DIR)/cts.odb: $(STAMP_DIR)/cts.sum
+	$(call openroad,cts)
+	@cat $(REPORT_DIR)/cts_timing.txt
+
+$(STAMP_DIR)/groute.sum: $(BUILD_DIR)/cts.odb FORCE
+	$(call stamp,$(GROUTE_INPUTS),$(GROUTE_SETTINGS))
+
+$(BUILD_DIR)/groute.odb: $(STAMP_DIR)/groute.sum
+	$(call openroad,groute)
+	@cat $(REPORT_DIR)/groute_timing.txt
 
 check-floorplan: $(BUILD_DIR)/placed.odb
 	openroad -python -exit scripts/check_floorplan.py --settings flow/settings.mk --odb $< \

@@ -35,3 +35,12 @@ CLOCK_LAYERS = met3-met5
 
 # placement
 PLACE_DENSITY = 0.60
+
+# clock tree and post-tree repair
+HOLD_MARGIN = 0.05
+
+# global route
+# Routing resource held back on each layer, lower layers more, to leave detailed routing room
+# beside the pins and the met1 rails.
+ROUTE_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1 met5 0.1
+ROUTE_CONGESTION_ITERATIONS = 30

@@ -18,7 +18,7 @@ counts are not available yet.
      - Hold WNS (ns)
      - Overflow
      - DRC
-     - Cell / macro area (mm2)
+     - Cell area, macros apart (mm2)
      - Cells
    * - P1
      - RTL of 7eb8fb6, HASH_HEADS 64
@@ -28,7 +28,7 @@ counts are not available yet.
      - 0.105
      - n/a
      - n/a
-     - 0.689 / 1.898
+     - 0.689 synthesized
      - 90,714 synthesized
    * - P2
      - engine loop rewritten inside ``deflate_engine``, HASH_HEADS 64
@@ -38,7 +38,7 @@ counts are not available yet.
      - 0.154
      - n/a
      - n/a
-     - 0.693 / 1.898
+     - 0.924 placed
      - 91,282 synthesized
    * - P3
      - compare and select in ``match_select`` (RTL of 318f2d9 with HASH_HEADS 64)
@@ -48,7 +48,7 @@ counts are not available yet.
      - 0.154
      - n/a
      - n/a
-     - 0.693 / 1.898
+     - 0.929 placed
      - 92,822 synthesized
    * - P4
      - commit c679f07 (HASH_HEADS 32), clean checkout, ``make ci``
@@ -58,10 +58,35 @@ counts are not available yet.
      - 0.154
      - n/a
      - n/a
-     - 0.639 / 1.898
+     - 0.851 placed
      - 84,482 synthesized, 87,638 placed
 
-Records: `match loop`_ (P1 to P3) and `first clean placement`_ (P4).
+   * - C1
+     - P4's database
+     - clock tree and repair
+     - 0.620
+     - 0.000
+     - 0.048
+     - n/a
+     - n/a
+     - 0.894 placed
+     - 1,578 tree cells, 70 hold buffers added
+   * - G1
+     - C1's database
+     - global route (stopped)
+     - -0.318 (one pass)
+     - -0.318
+     - -0.027
+     - 40,016
+     - n/a
+     - n/a
+     - n/a
+
+Records: `match loop`_ (P1 to P3), `first clean placement`_ (P4) and `clock tree and global
+route`_ (C1, G1).
+
+The figures of C1 and G1 come from an uncommitted copy of the stage scripts that were committed
+right after them, run on P4's database; ``reports/c1_g1_summary.txt`` holds the tool's lines.
 
 Match loop
 ----------
@@ -113,3 +138,39 @@ black, cells colored by unit: engines 0 to 3 red, orange, green and blue, color 
 feeders purple, formatter teal, output FIFO dark blue).
 
 .. image:: placed_c679f07.png
+
+Clock tree and global route
+---------------------------
+
+C1 built the trees with the SRAM clock pins taken off their nets first and hung on the nearest
+register leaf afterwards, so that the macros are clocked with the registers they talk to, and
+then repaired setup and hold at both corners. Setup improved to +0.620 ns with no setup buffer,
+and 70 hold buffers brought hold at ff to +0.048 ns. Our own measurement over the 14,729
+core registers gives an insertion delay of 6.58 ns (5.82 to 7.27 ns) and a skew of 1.45 ns at
+ss. The tree builder pads the ungated branch to match the four engine clock gates, and that
+spread is the first thing to fix, because registers on port paths must lie within 500 ps of
+the mean arrival.
+
+.. code-block:: text
+
+   clock      corner   registers   insertion mean / min / max (ns)   skew (ns)
+   core_clk   slow         14729   6.584 / 5.819 / 7.266   1.447
+   out_clk    slow           177   2.155 / 2.106 / 2.366   0.260
+
+G1 did not close. After 30 congestion passes the total overflow was still 40,016, and the run
+was stopped during antenna repair, so no database was written.
+
+.. code-block:: text
+
+   met1            582475        247018           42.41%             7 /  1 / 10274
+   met2            618533        241191           38.99%             1 /  7 / 7948
+   met3            659670        254253           38.54%            10 /  3 / 11662
+   met4            418977        101528           24.23%             4 / 10 / 8672
+   met5             79075         20863           26.38%             4 /  1 / 1460
+
+About two thirds of the overflow lies in gcells over the SRAMs, mostly the hash table and the
+rectangle buffers, and a third in the logic between windows 1 and 2 below the hash table (x
+2,250 to 3,000 um, y 400 to 700 um). Both need placement-level fixes: keep-outs and lower
+density at the channel mouths, and a look at how nets cross the north row. Timing from a
+single congestion pass on C1 gave -0.318 ns of setup on engine 1's match loop and -0.027 ns
+of hold, with 2.04 ns of skew at ss.

@@ -1,0 +1,68 @@
+# Global route: layer adjustments, antenna repair and timing on the routed estimate
+source $::env(FLOW_DIR)/common.tcl
+set ::clock_tree_built 1
+open_design $::env(STAGE_DIR)/cts.odb
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set reports $::env(REPORT_DIR)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# layers
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# route
+# Congestion is allowed so that the database and the congestion report are written for the
+# overflow to be studied. The stage still fails at the end when overflow remains.
+tee -variable route_log [list global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
+    -allow_congestion -verbose -congestion_report_file $reports/groute_congestion.rpt]
+
+# usage and overflow
+set lines [split $route_log \n]
+set first [lsearch -regexp $lines {Final congestion report}]
+set last [lsearch -start [expr {max($first, 0)}] -regexp $lines {^Total}]
+if {$first < 0 || $last < 0} {
+    error "global_route printed no congestion table"
+}
+set congestion [join [lrange $lines [expr {$first + 1}] $last] \n]
+set overflow [lindex [regexp -all -inline {\S+} [lindex $lines $last]] end]
+
+# antennas
+# The SRAM LEF copies carry gate areas on their inputs, so nets into the macros are repaired too.
+# The margin leaves room for the longer wires of detailed routing.
+estimate_parasitics -global_routing
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement
+global_connect
+
+# timing on the global route
+# The SDC is read again so that the port budgets count from the routed clock arrival.
+estimate_parasitics -global_routing
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+save_design groute
+write_guides $::env(STAGE_DIR)/groute.guide
+
+# reports
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $reports/groute_setup_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded \
+    -digits 3 > $reports/groute_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical.rpt
+source $::env(FLOW_DIR)/timing_summary.tcl
+write_timing_summary $reports/groute_timing.txt
+set diodes 0
+foreach inst [$block getInsts] {
+    incr diodes [string match *__diode_* [[$inst getMaster] getName]]
+}
+set summary [open $reports/groute_timing.txt a]
+puts $summary "antenna diodes     $diodes"
+puts $summary "\nglobal route usage and overflow\n$congestion"
+close $summary
+if {$overflow != 0} {
+    error "global route ends with an overflow of $overflow, see groute_congestion.rpt"
+}
