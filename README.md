@@ -9,8 +9,10 @@ macros, built with our own Yosys and OpenROAD flow.
 
 ![Placed layout](runs/placed_c679f07.png)
 
-The block is not signed off. It has been placed, not routed, and the figures below come from
-placement and from the RTL testbench.
+The block is not signed off. It has been placed and given its clock trees, but global routing
+does not close yet (run G1), so there is no routed database, GDS or whole sign-off run. The
+figures below come from placement, from the clock-tree stage and from the RTL testbench. The
+open items are listed in `signoff/pending`.
 
 ## Targets
 
@@ -21,6 +23,8 @@ placement and from the RTL testbench.
 | Hold at ff -40C 1.95 V | >= 0 | +0.154 ns at placement, before hold repair | c679f07, P4 |
 | Engine rate (bytes per 1,000 offered cycles) | >= 1000 | 1000, resolution 1, measured from the ports | e7719a4, bench run `workload` |
 | Two rectangles compressing at once | yes | yes, 19 overlapping pairs | c679f07, bench run `workload` |
+| Core clock skew at ss | port registers within 500 ps of the mean | 1.45 ns over all registers, 6.58 ns mean insertion (open) | 006a744, C1 |
+| Setup and hold after the tree and repair | >= 0 | +0.620 ns at ss, +0.048 ns at ff | 006a744, C1 |
 | Starting utilization | 46% | 45.9% (core 4,700 x 1,175 um) | c679f07, P4 |
 | Placed cells | about 38,000 | 87,638 (84,482 synthesized, HASH_HEADS 32) | c679f07, P4 |
 | Scan chains | 8 | 14,906 scan flops, chains not stitched yet | c679f07, P4 |
@@ -55,5 +59,6 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's tests, `signoff run signoff/caledonia_enc.toml --only lock,design,bench,mutants`,
 the flow through placement, `signoff run --early` on the placed database and the floorplan
-check. `make place` runs the flow alone, and every stage reruns when the content of its inputs
+check. `make place` runs the flow alone, `make cts groute` goes on to the clock tree and global route,
+and every stage reruns when the content of its inputs
 changes.
