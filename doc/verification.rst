@@ -37,8 +37,9 @@ with a 95% interval.
 Mutants
 -------
 
-The mutants check in CI catches 28 of 30 drawn mutants and 19 of 20 in control logic. Three
-survivors are known, and none can be reached by legal input:
+The mutants check in CI catches 27 of 30 drawn mutants and 18 of 20 in control logic, on the RTL
+with the palette's grouped clock gates. Four survivors are known, and none can be reached by
+legal input:
 
 - ``writeback_queue.sv`` line 87, engine 3: the wrong write matters only with about 74 bytes or
   more waiting in the queue, while the worst legal case found (a 64 x 8 bright gradient) fills
@@ -47,19 +48,25 @@ survivors are known, and none can be reached by legal input:
   which are below 64.
 - ``color_counter.sv`` line 299 (``replay_count`` never reset): the count runs down while the
   reset lasts, and every reset spans at least two clock edges.
+- ``color_counter.sv`` line 441, bank 0, group 3 (the group's index compare stuck at 1): that
+  group's clock gate then opens on every insert into the bank, and an insert of index i also
+  loads entry 48 + (i mod 16). Indices are given in order of first appearance, so each such
+  entry is loaded again by its own insert before the formatter can read it, and a rectangle
+  reads only the entries that it wrote. The mutant changes the clock power, not the output.
+  The same fault in groups 0 to 2 overwrites entries that are already written and still read.
 
 Coverage
 --------
 
 Line and branch coverage is measured by the sign-off's coverage check over the ten runs above
-(``signoff run signoff/caledonia_enc.toml --only coverage``, about 45 s). A module counts once,
+(``signoff run signoff/caledonia_enc.toml --only coverage``, about a minute). A module counts once,
 however many instances it has.
 
 =========  ======  =======  ==============
 Measure    Target  Reached  Points
 =========  ======  =======  ==============
-Lines      90%     99.60%   1,485 of 1,491
-Branches   90%     99.20%   621 of 626
+Lines      90%     99.60%   1,495 of 1,501
+Branches   90%     99.21%   630 of 635
 =========  ======  =======  ==============
 
 The points not reached are the default arms of the input parser's two state machines, which no

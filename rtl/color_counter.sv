@@ -424,30 +424,40 @@ module color_counter (
     end
 
     // Palette banks
-    // Every entry has its own clock gate, opened by the insert that writes it, so the entries
-    // need no load enables.
+    // The entries of a bank share a clock gate in groups of 2**GROUP_BITS, opened by an insert
+    // into the group, and each entry loads only when the insert names it. One gate for each
+    // entry gave 128 small clock trees over the same area, which global routing could not fit.
+    localparam int GROUP_BITS = 4;
+    localparam int PALETTE_GROUP = 1 << GROUP_BITS;
+
     logic [23:0] palette [2][64];
 
     for (genvar bank = 0; bank < 2; bank++) begin : gen_bank
-        for (genvar entry = 0; entry < 64; entry++) begin : gen_entry
-            logic        entry_clock;
-            logic        entry_write;
-            logic [23:0] entry_color;
+        for (genvar group = 0; group < 64 / PALETTE_GROUP; group++) begin : gen_group
+            logic group_clock;
+            logic group_write;
 
-            assign entry_write = insert_1.live & (insert_1.buffer == 1'(bank)) & (insert_1.index == 6'(entry));
+            assign group_write = insert_1.live & (insert_1.buffer == 1'(bank))
+                & (insert_1.index[5:GROUP_BITS] == (6 - GROUP_BITS)'(group));
 
             clock_gate u_clock_gate (
                 .clk         (clk),
-                .enable      (entry_write),
+                .enable      (group_write),
                 .test_enable (scan_en),
-                .gated_clk   (entry_clock)
+                .gated_clk   (group_clock)
             );
 
-            always_ff @(posedge entry_clock) begin
-                entry_color <= insert_1.color;
-            end
+            for (genvar slot = 0; slot < PALETTE_GROUP; slot++) begin : gen_entry
+                logic [23:0] entry_color;
 
-            assign palette[bank][entry] = entry_color;
+                always_ff @(posedge group_clock) begin
+                    if (insert_1.index[GROUP_BITS-1:0] == GROUP_BITS'(slot)) begin
+                        entry_color <= insert_1.color;
+                    end
+                end
+
+                assign palette[bank][group * PALETTE_GROUP + slot] = entry_color;
+            end
         end
     end
 
