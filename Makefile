@@ -182,7 +182,7 @@ VIEW_DIR := $(BUILD_DIR)/views
 SRAM_GDS := $(foreach macro,$(SRAM_MACROS),$(SRAM_KIT)/gds/$(macro).gds)
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib)
 
-export DECAP_CELLS DECAP_TARGET ROUTE_ITERATIONS ANTENNA_ROUNDS FILL_CELLS VIEW_DIR VIEW_CORNERS RCX_RULES CELL_LIB_DIR
+export DECAP_CELLS DECAP_TARGET ROUTE_ITERATIONS ANTENNA_ROUNDS ROUTE_DRC_LIMIT ANTENNA_NET_LIMIT FILL_CELLS VIEW_DIR VIEW_CORNERS RCX_RULES CELL_LIB_DIR
 
 # stage inputs
 DROUTE_INPUTS := $(FLOW_DIR)/droute.tcl $(BUILD_DIR)/groute.odb $(BUILD_DIR)/groute.guide $(OPENROAD_COMMON)
@@ -194,8 +194,8 @@ VIEWS_INPUTS := $(FLOW_DIR)/views.tcl $(BUILD_DIR)/final.odb $(SDC) /opt/signoff
 
 # stage settings
 DROUTE_SETTINGS = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(DECAP_CELLS) $(DECAP_TARGET) $(ROUTE_ITERATIONS) \
-	$(ANTENNA_ROUNDS) $(ROUTE_THREADS)
-FINISH_SETTINGS = $(FILL_CELLS)
+	$(ANTENNA_ROUNDS) $(ROUTE_THREADS) $(ROUTE_DRC_LIMIT) $(ANTENNA_NET_LIMIT)
+FINISH_SETTINGS = $(FILL_CELLS) $(ANTENNA_NET_LIMIT)
 GDS_SETTINGS =
 VIEWS_SETTINGS = $(VIEW_CORNERS)
 
@@ -269,7 +269,7 @@ cases:
 	python3 -m model.generate_cases
 
 ci-function: model-tests
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
 ci-flow: place check-floorplan
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/placed.odb -j $(SIGNOFF_CORES) --out build/signoff/early
@@ -277,3 +277,51 @@ ci-flow: place check-floorplan
 # The function checks and the flow run side by side: 8 flow threads and 6 simulation cores.
 ci:
 	$(MAKE) -j 2 ci-function ci-flow
+
+# ---------------------------------------------------------------------------------------------
+# Sign-off
+#
+#   make signoff     the flow to GDS and the hand-off views, then the whole sign-off run in
+#                    every mode and corner and the project's own checks on the final layout
+#   make rc-fit      fits flow/rc_table.tcl to OpenRCX extraction of the routed block
+#
+# Every check runs, whatever the one before it gave, and writes its verdict to
+# $(OWN_DIR)/verdicts.txt. The target fails when any of them fails. Misses are listed in
+# signoff/pending.
+# ---------------------------------------------------------------------------------------------
+
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+OWN_DIR := $(BUILD_DIR)/own
+# Threads of the own checks' OpenROAD sessions
+CHECK_THREADS ?= 8
+
+# $(1) check name, $(2) command; the command's output goes to $(OWN_DIR)/NAME.out
+define own_check
+	@echo "check $(1)"
+	@if $(2) > $(OWN_DIR)/$(1).out 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+		echo "$$verdict $(1) ($(OWN_DIR)/$(1).out)" | tee -a $(OWN_DIR)/verdicts.txt; \
+		tail -n 3 $(OWN_DIR)/$(1).out
+endef
+
+.PHONY: signoff rc-fit
+
+signoff: gds views
+	@rm -rf $(OWN_DIR); mkdir -p $(OWN_DIR)
+	$(call own_check,signoff,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT))
+	$(call own_check,scan_chains,python3 scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/final.v \
+		--chains $(REPORT_DIR)/scan_chains.txt --work $(OWN_DIR)/scan_chains)
+	$(call own_check,reset_outputs,python3 scripts/xcheck.py $(BUILD_DIR)/final.v --out $(OWN_DIR)/reset_outputs)
+	$(call own_check,targets,env TARGETS_DATABASE=$(BUILD_DIR)/final.odb TARGETS_FLOORPLAN=$(BUILD_DIR)/floorplan.odb \
+		TARGETS_SIGNOFF=$(SIGNOFF_OUT) TARGETS_OUT=$(OWN_DIR)/targets.txt \
+		openroad -no_init -exit -threads $(CHECK_THREADS) scripts/targets.tcl)
+	$(call own_check,correlation_slack,python3 scripts/correlate_slack.py --stage groute \
+		--database $(BUILD_DIR)/groute.odb --signoff $(SIGNOFF_OUT) --routed $(BUILD_DIR)/final.odb \
+		--work $(OWN_DIR)/correlation_slack --threads $(CHECK_THREADS))
+	$(call own_check,correlation_rc,python3 scripts/fit_rc.py --rounds 0 --routed $(BUILD_DIR)/route.odb \
+		--table $(OWN_DIR)/rc_table.tcl --work $(OWN_DIR)/correlation_rc --threads $(CHECK_THREADS))
+	@echo "verdicts in $(OWN_DIR)/verdicts.txt"
+	@! grep -q '^FAIL' $(OWN_DIR)/verdicts.txt
+
+# Writes flow/rc_table.tcl, a generated file that is committed with its generator.
+rc-fit: $(BUILD_DIR)/route.odb $(BUILD_DIR)/groute.odb
+	python3 scripts/fit_rc.py --routed $(BUILD_DIR)/route.odb --work $(BUILD_DIR)/rc_fit --threads $(CHECK_THREADS)

@@ -75,7 +75,9 @@ puts $summary [string trim $area]
 close $summary
 
 # A failed stage loses its target, so a database with violations is kept under another name.
-if {$markers || $antenna_nets || !$routed} {
+# A dirty pass may go on to the final stages by limits given on the command line; both are 0
+# in the flow's settings.
+if {$markers > $::env(ROUTE_DRC_LIMIT) || $antenna_nets > $::env(ANTENNA_NET_LIMIT) || !$routed} {
     write_db $::env(STAGE_DIR)/route_failed.odb
     set problems [list "$markers DRC markers" "$antenna_nets antenna nets"]
     if {!$routed} {

@@ -26,7 +26,7 @@ puts $summary "all nets routed    [expr {$routed ? "yes" : "no"}]"
 tee -variable area report_design_area
 puts $summary [string trim $area]
 close $summary
-if {$antenna_nets || !$routed} {
+if {$antenna_nets > $::env(ANTENNA_NET_LIMIT) || !$routed} {
     utl::error FLW 5 "final checks failed, see finish.txt"
 }
 

@@ -61,6 +61,10 @@ ROUTE_ITERATIONS = 64
 ANTENNA_ROUNDS = 3
 # Detailed routing keeps its own thread count, apart from THREADS, and a change reruns it.
 ROUTE_THREADS = 8
+# Router violations and antenna nets that let a dirty pass go on to the final stages. Both stay
+# 0 here and are raised only on the command line.
+ROUTE_DRC_LIMIT = 0
+ANTENNA_NET_LIMIT = 0
 
 # finish
 FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
