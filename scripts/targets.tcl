@@ -1,0 +1,147 @@
+# Statement-of-work targets that signoff does not judge, from the final database
+source $::env(FLOW_DIR)/common.tcl
+set ::clock_tree_built 1
+set report [open $::env(TARGETS_OUT) w]
+set missed 0
+
+proc line {text} {
+    puts $::report $text
+    puts $text
+}
+
+proc verdict {name passed measured target} {
+    line [format "%-4s %-28s %-16s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $measured $target]
+    if {!$passed} {
+        incr ::missed
+    }
+}
+
+proc area_um2 {master dbu} {
+    return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+proc core_area_um2 {block} {
+    set dbu [$block getDefUnits]
+    set core [$block getCoreArea]
+    return [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+}
+
+# starting utilization
+# The synthesized cells and the macros over the core, as the floorplan stage sizes it before
+# the taps go in, so the figure is read from that stage's database.
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(TARGETS_FLOORPLAN)
+set start_block [[$start_db getChip] getBlock]
+set start_area 0.0
+foreach inst [$start_block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} continue
+    set start_area [expr {$start_area + [area_um2 [$inst getMaster] [$start_block getDefUnits]]}]
+}
+set start_utilization [expr {100.0 * $start_area / [core_area_um2 $start_block]}]
+odb::dbDatabase_destroy $start_db
+
+# final database
+open_design $::env(TARGETS_DATABASE)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# cells
+set counts [dict create cells 0 fill 0 decap 0 tap 0 macros 0]
+set used_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set kind macros
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+        set kind fill
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+        set kind tap
+    } elseif {[string match *__decap_* [$master getName]]} {
+        set kind decap
+    } else {
+        set kind cells
+    }
+    if {![$inst isPlaced]} {
+        error "[$inst getName] is not placed"
+    }
+    dict incr counts $kind
+    if {$kind in {cells tap macros}} {
+        set used_area [expr {$used_area + [area_um2 $master [$block getDefUnits]]}]
+    }
+}
+set placed [dict get $counts cells]
+set final_utilization [expr {100.0 * $used_area / [core_area_um2 $block]}]
+
+line "$::env(TARGETS_DATABASE), floorplan $::env(TARGETS_FLOORPLAN)"
+line ""
+verdict "starting utilization" [expr {abs($start_utilization - 46.0) < 0.5}] \
+    [format "%.1f%%" $start_utilization] "46%, to the nearest percent"
+verdict "placed cells" [expr {abs($placed - 38000) <= 3800}] $placed "about 38,000 (within 10%)"
+verdict "placed cells, limit" [expr {$placed <= 76000}] $placed "at most 76,000"
+line [format "     %-28s %-16s %s" "final utilization" [format "%.1f%%" $final_utilization] \
+    "cells, taps and macros over the core"]
+line [format "     %-28s %s" "not counted" \
+    "[dict get $counts tap] taps, [dict get $counts decap] decap, [dict get $counts fill] fill, [dict get $counts macros] macros"]
+
+# parasitics
+# Sign-off's SPEF of each corner is read when a whole run has left one. Otherwise the database
+# is extracted here with the platform's rules, which hold one process corner.
+set spefs {}
+foreach corner {slow fast} {
+    set lib [file tail [lindex $::env([string toupper $corner]_LIBS) 0]]
+    if {![regexp {__(\w+)\.lib$} $lib -> name]} {
+        error "cannot tell the $corner corner from $lib"
+    }
+    dict set spefs $corner [file join $::env(TARGETS_SIGNOFF) parasitics $name.spef]
+}
+if {[file exists [dict get $spefs slow]] && [file exists [dict get $spefs fast]]} {
+    dict for {corner spef} $spefs {
+        read_spef -corner $corner $spef
+    }
+    set parasitics "sign-off SPEF"
+} else {
+    define_process_corner -ext_model_index 0 rcx
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(TARGETS_OUT).spef
+    file delete $spef
+    write_spef $spef
+    if {![file exists $spef]} {
+        error "OpenRCX extracted nothing from $::env(TARGETS_DATABASE), which must be routed"
+    }
+    read_spef $spef
+    set parasitics "OpenRCX with $::env(RCX_RULES)"
+}
+
+# clock arrival at the registers
+# Each register counts at the middle of its early and late arrival, and skew is the spread of
+# those arrivals over every register of the clock, as in the flow's timing summary.
+line ""
+line "clock arrival at the registers, $parasitics"
+line "clock      corner   registers   insertion mean / min / max (ns)   skew (ns)"
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+foreach clock {core_clk out_clk} {
+    if {![dict exists $latencies $clock]} {
+        error "no register of $clock has a clock arrival"
+    }
+    set times {}
+    dict for {pin corners} [dict get $latencies $clock] {
+        dict for {corner time} $corners {
+            dict lappend times $corner $time
+        }
+    }
+    if {[dict size $times] != 2} {
+        error "$clock has arrivals at [dict keys $times], not at the slow and fast corners"
+    }
+    dict for {corner values} $times {
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        line [format "%-10s %-8s %9d   %.3f / %.3f / %.3f   %.3f" $clock $corner [llength $values] \
+            [expr {$mean * 1e9}] [expr {$low * 1e9}] [expr {$high * 1e9}] [expr {($high - $low) * 1e9}]]
+    }
+}
+
+close $report
+if {$missed} {
+    error "$missed targets missed, see $::env(TARGETS_OUT)"
+}
