@@ -461,7 +461,18 @@ module color_counter (
         end
     end
 
-    assign palette_read_color = palette[palette_read_buffer][palette_read_index];
+    // Palette read
+    // The palette spans much of the middle band, so its read is registered at both ends: the
+    // index is taken again here, beside the multiplexer, and the color leaves from a register.
+    // The color comes two cycles after the index.
+    logic       read_buffer;
+    logic [5:0] read_index;
+
+    always_ff @(posedge clk) begin
+        read_buffer <= palette_read_buffer;
+        read_index <= palette_read_index;
+        palette_read_color <= palette[read_buffer][read_index];
+    end
 
     // Checks
     logic [1:0] counting;

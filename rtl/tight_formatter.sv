@@ -322,11 +322,12 @@ module tight_formatter (
             stage[i] <= stage[i - 1];
         end
 
-        // Palette color in TPIXEL order, after the control byte for a fill
-        if (stage[0].source == SOURCE_PALETTE) begin
-            stage[1].payload <= {8'd0, palette_read_color[7:0], palette_read_color[15:8], palette_read_color[23:16]};
-        end else if (stage[0].source == SOURCE_FILL) begin
-            stage[1].payload <= {palette_read_color[7:0], palette_read_color[15:8], palette_read_color[23:16], stage[0].payload[7:0]};
+        // Palette color in TPIXEL order, after the control byte for a fill. The color counter
+        // returns it two cycles after the index, which is registered with stage 0.
+        if (stage[2].source == SOURCE_PALETTE) begin
+            stage[3].payload <= {8'd0, palette_read_color[7:0], palette_read_color[15:8], palette_read_color[23:16]};
+        end else if (stage[2].source == SOURCE_FILL) begin
+            stage[3].payload <= {palette_read_color[7:0], palette_read_color[15:8], palette_read_color[23:16], stage[2].payload[7:0]};
         end
 
         if (stage[3].source == SOURCE_BUFFER) begin
