@@ -240,3 +240,126 @@ output domain's registers lead chain 7, and a lockup latch joins them to the cor
 follow. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``clock_gate``, with the test
 enable on ``scan_en``: one for each engine, one for each group of palette entries and one for
 the configuration registers.
+
+Stage margins and correlation
+-----------------------------
+
+Every stage before detailed routing times the block on estimated wires. Placement and the clock
+tree lay one resistance and one capacitance per micron along each net's Steiner tree, one pair
+for signal nets and one for clock nets. Global routing gives each layer and via its own values
+along the routed guides. All of them are in ``flow/rc_table.tcl``, which ``scripts/fit_rc.py``
+writes from an OpenRCX extraction of the routed block with the platform's rules. The estimates
+are run on the global-route database, so both sides see the same placement.
+
+The fit starts from the platform's table, steps each value by 10% in turn, and moves all of them
+together by least squares on the logarithm of the stage delay to every sink at ss, that is the
+driving cell's slowest arc plus the wire. Errors beyond 20% count in proportion rather than
+squared, because a net that global routing sends round congestion, or that detailed routing
+takes another way, would otherwise pull every layer. A value whose 10% step moves the delays by
+less than 0.3% keeps the platform's figure. The wire is too small a part of a stage for that,
+so on this block every resistance and via kept its figure and only capacitance was fitted.
+
+Each net with at least 100 um of routed wire is judged at its slowest sink. The statement of work
+asks for 95% of these nets within 10% of the extracted delay.
+
+==========================  =======  ==========================  ==========================
+Estimate                    Nets     Wire delay within 10%       Stage delay within 10%
+                                     (platform / fitted)         (platform / fitted)
+==========================  =======  ==========================  ==========================
+Global route                12,694   9.4% / 10.3%                74.6% / 80.0%
+Placement, signal nets      11,243   6.3% / 9.6%                 30.2% / 66.9%
+Placement, clock nets        1,451   1.5% / 3.9%                 58.9% / 65.8%
+==========================  =======  ==========================  ==========================
+
+These figures come from the only routed database so far, two detailed-routing passes over a
+global route of C1's clock-tree database with the flow's settings (overflow 37,661), which left
+296,384 router violations. The table has to be fitted again on the first clean route. Even so,
+the wire delays miss by far more than any layer value can mend. The global-route estimate of a
+net's slowest wire delay was a median 0.71 of the extracted one, and one net in ten lay below
+0.45 or above 1.28, because the two routes take different paths. The stage delays are close at
+the median (0.99 at global route, 1.01 at placement), and the fitted values are:
+
+============================  ==================  ================
+Capacitance (fF/um)           Platform            Fitted
+============================  ==================  ================
+met1                          0.172               0.168
+met2                          0.136               0.132
+met3                          0.215               0.245
+met4                          0.148               0.152
+met5                          0.154               0.166
+Signal wire, placement        0.172               0.248
+Clock wire, placement         0.215               0.319
+============================  ==================  ================
+
+The placement values rise by 44% and 49%, so that the Steiner tree that placement measures
+carries the load of the routed wire.
+
+Slack correlation
+~~~~~~~~~~~~~~~~~
+
+``scripts/correlate_slack.py`` takes the 1,000 endpoints with the worst setup slack at ss in the
+``func`` mode, as a whole signoff run lists them, and times the same endpoints on a stage's
+database the way the flow does. After global route every one of them must lie within 0.4 ns of
+sign-off. Until signoff has run on a routed database, the script extracts the route itself
+(``--rules``), here with the kit's max rules, which sign-off uses at ss. A positive difference
+means that the stage was optimistic. On the route above it gave:
+
+============  ===============  ==================================  ==================
+Stage         RC table         Stage minus routed slack (ns),      Within 0.4 ns
+                               median / 95th percentile
+============  ===============  ==================================  ==================
+Placement     platform         +2.15 / +5.04                       125 of 1,000
+Placement     fitted           +1.07 / +3.68                       105 of 1,000
+Clock tree    platform         +1.90 / +4.58                       146 of 1,000
+Clock tree    fitted           +0.73 / +3.19                       259 of 1,000
+Global route  platform         +0.08 / +3.62                       396 of 1,000
+Global route  fitted           -0.29 / +3.18                       324 of 1,000
+============  ===============  ==================================  ==================
+
+Both tails come from nets that the two routes take very differently. On the path to
+``u_formatter.stage[1][20]``, for example, the global route gave one net 1.1 pF. Global route
+was up to 10.5 ns more pessimistic than the detailed route and up to 6.4 ns more optimistic.
+With the platform's rules in place of the max rules, the routed slack of the worst endpoints was
+a median 0.07 ns better, and the worst slack 0.85 ns better (-3.33 against -4.18 ns).
+
+Setup margins
+~~~~~~~~~~~~~
+
+A stage's margin is the setup slack at ss that it must leave for sign-off to close. The
+global-route margin is the correlation limit. Each earlier stage adds the median amount by which
+it was more optimistic than global route on the 1,000 worst endpoints, measured with the fitted
+table and rounded up to 50 ps. The tails are left to the correlation check, because no margin of
+a few hundred picoseconds covers a detour.
+
+============  ============  ===================================================================
+Stage         Setup margin  Reason
+============  ============  ===================================================================
+Global route  0.40 ns       the 0.4 ns correlation limit, which also covers the median 0.07 ns
+                            between the platform's extraction rules and sign-off's max rules
+Clock tree    1.15 ns       placement-style wires on the real tree, 0.73 ns more optimistic
+                            than global route at the median
+Placement     1.60 ns       ideal clocks and Steiner wires, 1.18 ns more optimistic than
+                            global route at the median
+============  ============  ===================================================================
+
+Figures outside sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/targets.tcl`` reports the statement of work's targets that signoff does not judge,
+from the final database, and fails when one is missed.
+
+========================  ==========================================  ==========================
+Figure                    Measured as                                 Target
+========================  ==========================================  ==========================
+Starting utilization      cells and macros over the core in the       46%, to the nearest
+                          floorplan database, before taps             percent
+Placed cells              standard cells without fill, decap and      within 10% of 38,000, and
+                          taps                                        at most 76,000
+Final utilization         cells, taps and macros over the core        none, a figure
+Skew, insertion delay     both clocks at ss and ff, each register at  none, figures
+                          the middle of its early and late arrival,
+                          skew over all registers of the clock
+========================  ==========================================  ==========================
+
+The clock figures use sign-off's SPEF when a whole run has left one, and otherwise an OpenRCX
+extraction with the platform's rules.

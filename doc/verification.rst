@@ -37,9 +37,10 @@ with a 95% interval.
 Mutants
 -------
 
-The mutants check in CI catches 27 of 30 drawn mutants and 18 of 20 in control logic, on the RTL
-with the palette's grouped clock gates. Four survivors are known, and none can be reached by
-legal input:
+On the RTL of d10c7c1, the mutants check in CI catches 28 of 30 drawn mutants and 18 of 20 in
+control logic. A 31st, ``deflate_engine.sv`` line 468 (bit 2 of ``group_length`` inverted), was
+proved equivalent by the check there, and survived unproved in the run on the RTL of 7e83abc.
+Four survivors are known, and none can be reached by legal input:
 
 - ``writeback_queue.sv`` line 87, engine 3: the wrong write matters only with about 74 bytes or
   more waiting in the queue, while the worst legal case found (a 64 x 8 bright gradient) fills
@@ -65,7 +66,7 @@ however many instances it has.
 =========  ======  =======  ==============
 Measure    Target  Reached  Points
 =========  ======  =======  ==============
-Lines      90%     99.60%   1,495 of 1,501
+Lines      90%     99.60%   1,499 of 1,505
 Branches   90%     99.21%   630 of 635
 =========  ======  =======  ==============
 
