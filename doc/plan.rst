@@ -247,9 +247,11 @@ Stage margins and correlation
 Every stage before detailed routing times the block on estimated wires. Placement and the clock
 tree lay one resistance and one capacitance per micron along each net's Steiner tree, one pair
 for signal nets and one for clock nets. Global routing gives each layer and via its own values
-along the routed guides. All of them are in ``flow/rc_table.tcl``, which ``scripts/fit_rc.py``
-writes from an OpenRCX extraction of the routed block with the platform's rules. The estimates
-are run on the global-route database, so both sides see the same placement.
+along the routed guides. ``scripts/fit_rc.py`` (``make rc-fit``) fits all of them to an OpenRCX
+extraction of the routed block with the platform's rules and writes them to
+``flow/rc_table.tcl``. The estimates are run on the global-route database, so both sides see the
+same placement. The flow still reads the platform's table, because the only fit so far comes from
+a rough route (below), and it takes the fitted table once a fit on a clean route meets the target.
 
 The fit starts from the platform's table, steps each value by 10% in turn, and moves all of them
 together by least squares on the logarithm of the stage delay to every sink at ss, that is the
@@ -329,7 +331,8 @@ A stage's margin is the setup slack at ss that it must leave for sign-off to clo
 global-route margin is the correlation limit. Each earlier stage adds the median amount by which
 it was more optimistic than global route on the 1,000 worst endpoints, measured with the fitted
 table and rounded up to 50 ps. The tails are left to the correlation check, because no margin of
-a few hundred picoseconds covers a detour.
+a few hundred picoseconds covers a detour. The flow's repair steps do not pass these margins to
+``repair_timing`` yet, so each stage's slack is read against them in its timing summary.
 
 ============  ============  ===================================================================
 Stage         Setup margin  Reason

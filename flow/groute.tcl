@@ -32,10 +32,15 @@ set overflow [lindex [regexp -all -inline {\S+} [lindex $lines $last]] end]
 # antennas
 # The SRAM LEF copies carry gate areas on their inputs, so nets into the macros are repaired too.
 # The margin leaves room for the longer wires of detailed routing.
+# With overflow left, detailed routing takes other paths, so the repair waits for its rounds.
 estimate_parasitics -global_routing
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-check_placement
-global_connect
+if {$overflow == 0} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    check_placement
+    global_connect
+} else {
+    puts "antenna repair skipped: global route ends with an overflow of $overflow"
+}
 
 # timing on the global route
 # The SDC is read again so that the port budgets count from the routed clock arrival.

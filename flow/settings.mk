@@ -34,10 +34,10 @@ SIGNAL_LAYERS = met1-met5
 CLOCK_LAYERS = met3-met5
 
 # placement
-# Routability mode inflates cells where the estimated wiring overflows, which spreads the color
-# counter's palette, the densest logic of the block.
-PLACE_DENSITY = 0.40
-GLOBAL_PLACEMENT_ARGS = -routability_driven
+# Routability mode did not converge on the RTL of d10c7c1 (overflow held at 0.36 after 21,000
+# Nesterov iterations), so placement runs in plain mode at the density of run P8.
+PLACE_DENSITY = 0.45
+GLOBAL_PLACEMENT_ARGS =
 
 # clock tree and post-tree repair
 HOLD_MARGIN = 0.05
