@@ -80,7 +80,9 @@ First review
      - The window word is compared from the SRAM's output in the second half of the cycle and
        the decision picks the next address before the edge
      - ``incompressible`` (short matches at every offset); match loop met at placement in runs
-       P3, P4 (+0.176 ns) and P13 (+0.440 ns); not yet timed on a routed layout
+       P3, P4 (+0.176 ns) and P13 (+0.440 ns); after the tree in run C4 the block's worst slack,
+       -0.026 ns, is on engine 3's ``history_limit``, not the loop; not yet timed on a routed
+       layout
    * - 11
      - ``pix_ready`` cannot follow a hash collision in the same cycle
      - medium
@@ -91,8 +93,9 @@ First review
      - The windows' lower-edge pins face the core edge with no room to route
      - medium
      - Windows 40 um above the south core edge
-     - floorplan check in CI (window lift about 40 um, tops on the routing grid, run P13);
-       global route still overflows over window 2, from the color counter beside it (run G2)
+     - floorplan check in CI (window lift about 40 um, tops on the routing grid, runs P13 and
+       P16); global route still overflows over window 2 and under rectangle buffer 1 (runs G2
+       and G3), from the nets that cross the band there
 
 Second review
 -------------

@@ -1,11 +1,11 @@
 Runs
 ====
 
-Every flow run that decided something. Timing is at placement with ideal clocks, scan flops,
-clock gates, 5% OCV, 10% on the SRAMs and the specification's uncertainty, setup at
-ss_100C_1v60 and hold at ff_n40C_1v95. SRAM timing rests on typical-only Liberty, so every
-slack through a macro is an estimate. No run has reached global routing, so overflow and DRC
-counts are not available yet.
+Every flow run that decided something. Timing is the flow's own, with scan flops, clock gates,
+5% OCV, 10% on the SRAMs and the specification's uncertainty, setup at ss_100C_1v60 and hold at
+ff_n40C_1v95, on ideal clocks at placement and propagated ones after the tree. SRAM timing rests
+on typical-only Liberty, so every slack through a macro is an estimate. No run has a finished
+detailed route yet, so no DRC count or sign-off figure exists.
 
 .. list-table::
    :header-rows: 1
@@ -202,8 +202,70 @@ counts are not available yet.
      - n/a
      - n/a
 
+   * - P14
+     - RTL of 7e83abc (palette gates in groups of 16), routability mode at 0.40
+     - placement, trial global route (T14, 15 passes)
+     - -2.029
+     - -13.169
+     - 0.166
+     - 46,780
+     - n/a
+     - 0.965 placed
+     - 90,737 synthesized
+   * - P15
+     - RTL of d10c7c1 (palette read registered), routability mode at 0.40
+     - global placement (stopped, no convergence)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 90,282 synthesized
+   * - P16
+     - RTL of d10c7c1, flow of 8f0e1a4 (plain mode at 0.45)
+     - placement
+     - -1.727
+     - -18.575
+     - 0.166
+     - n/a
+     - n/a
+     - 0.944 placed
+     - 97,006 placed, 8 chains of 1,863 and 1,864
+   * - C4
+     - P16's database
+     - clock tree and repair
+     - -0.026
+     - -0.026
+     - 0.050
+     - n/a
+     - n/a
+     - 0.994 placed
+     - 1,808 tree cells, 426 hold buffers, 12 setup buffers
+   * - G3
+     - C4's database, 10 congestion passes (dirty pass)
+     - global route
+     - -5.850
+     - -530.640
+     - -0.943
+     - 112,465
+     - n/a
+     - n/a
+     - n/a
+   * - R1
+     - G3's database, 2 router iterations (dirty pass)
+     - detailed route (not finished at this commit)
+     - n/a
+     - n/a
+     - n/a
+     - 112,465 at its start
+     - 3,712,439 after the first iteration
+     - n/a
+     - n/a
+
 Records: `match loop`_ (P1 to P3), `first clean placement`_ (P4), `clock tree and global
-route`_ (C1, G1), `routing congestion`_ (P5 to P12) and `palette clocks`_ (P13, C2, C3, G2).
+route`_ (C1, G1), `routing congestion`_ (P5 to P12), `palette clocks`_ (P13, C2, C3, G2) and
+`grouped palette gates and the first dirty pass`_ (P14 to P16, C4, G3, R1).
 
 The figures of C1 and G1 come from an uncommitted copy of the stage scripts that were committed
 right after them, run on P4's database; ``reports/c1_g1_summary.txt`` holds the tool's lines.
@@ -396,3 +458,59 @@ P12) cannot remove that, so the next change is in ``color_counter``: a palette w
 for one entry sit together, or one that the formatter reads in order without a 128-way
 multiplexer, with fewer, larger clock gates as the design plan intended (one for each group of
 entries). No detailed routing, GDS or whole sign-off run exists yet.
+
+Grouped palette gates and the first dirty pass
+----------------------------------------------
+
+G2's report called for a change to ``color_counter``. In 7e83abc the palette has one clock gate
+for each group of 16 entries, as the design plan intended, and each entry loads only when the
+insert names it. The bench passed, and the palette's nets almost left the overflow report, but
+P14 failed setup by 2.029 ns on a path that had met timing before:
+
+.. code-block:: text
+
+   0.838 ^ formatter_read_buffer$_DFF_P_/Q (sky130_fd_sc_hd__sdfxtp_4)
+   ...     13 wire repeaters (wire332 to wire344, buf_6) back to the formatter
+   14.419 v u_formatter.stage[1][30]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)
+   -2.029   slack (VIOLATED)
+
+Placement had spread the color counter over about 2,500 um of the middle band, so the palette
+read went out to the multiplexer and back in one cycle. d10c7c1 registers the read at both
+ends: the color counter takes the index again beside the multiplexer and returns the color from
+a register, and the formatter loads it into stage 3 of its chunk pipeline, two cycles after the
+index. The bench passed with the same cycle count.
+
+The trial global route of P14 (T14, 15 passes, ``reports/t14_groute.txt``) ended at 46,780 of
+overflow, 22,552 of it on met1. It lies at x = 2,500 to 3,500 um over the full height, where
+rectangle buffer 1 stands above window 2. The palette is no longer the cause. The band there was
+only 21% full of cells, 1,065 of them wire repeaters, and 1,281 nets crossed the line x = 3,000
+um, against an estimated 800 horizontal tracks through the band and the north strip after the
+layer adjustments (track pitches over their heights, not a tool figure). Most of them are repair nets with no name, so their sources were not traced.
+
+Routability-driven placement of the d10c7c1 netlist at 0.40 (P15) did not converge. Its
+overflow stayed at 0.36 for 21,000 Nesterov iterations and the run was stopped after 92
+minutes. The same mode at 0.45, tried beside the pass, hit the iteration limit with 63% of
+inflation and was stopped by its time limit during repair. The flow therefore places in plain
+mode at 0.45, as in P8 (8f0e1a4). P16 failed setup by 1.727 ns on engine 3's write-back queue.
+After the tree's repair (C4) the worst slack was -0.026 ns, on engine 3's ``history_limit``,
+with 0.318 ns of skew over the 14,733 core registers at ss and 0.050 ns of hold at ff
+(``reports/p16_place_timing.txt``, ``reports/c4_cts_timing.txt``).
+
+.. image:: placed_p16.png
+
+The rest of the pass was run dirty, to reach a routed layout and a sign-off verdict, with these
+settings on make's command line: 10 congestion passes, an overflow limit, 2 router iterations,
+no antenna rounds and limits on router violations and antenna nets. G3 ended with 112,465 of
+overflow, two and a half times T14, because plain placement packs the band. Timing on the
+detoured wires read -5.850 ns of setup and -0.943 ns of hold, with 3.18 ns of skew, since the
+clock nets detour too (``reports/g3_groute.txt``). The overflow lies at x = 2,500 to 3,500 um
+again, with the band tiles at up to 3,016 per tile. R1 is the detailed route of G3. Pin access
+took 7 minutes and the first router iteration 77 minutes, which left 3,712,439 violations. The
+second iteration was still running at this commit, so there is no routed database, GDS or whole
+sign-off run yet.
+
+Routing does not close on this floorplan with either placement mode, and the next change is to
+the floorplan and to what crosses the band at rectangle buffer 1 and window 2, not to the RTL.
+Not done in this pass: the nets crossing x = 3,000 um traced to their units, and any floorplan
+variant judged at global route.
+

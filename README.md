@@ -7,35 +7,37 @@ filtered data on four deflate engines with fixed Huffman codes, and sends each r
 packet on a 64-bit AXI4-Stream at 62.5 MHz. It is one flat sky130hd level with seven SRAM
 macros, built with our own Yosys and OpenROAD flow.
 
-![Placed layout](runs/placed_p13.png)
+![Placed layout](runs/placed_p16.png)
 
-The block is not signed off. It has been placed with its scan chains stitched and given its
-clock trees, but global routing does not close (run G2), so there is no routed database, GDS
-or whole sign-off run. The overflow comes from the color counter's palette, whose 128
-entry clocks span the palette's area; the next RTL change is there, and the RTL is not frozen.
-The figures below come from placement, from the clock-tree stage and from the RTL testbench.
-The open items are listed in `signoff/pending`.
+The block is not signed off. It has been placed with its scan chains stitched, given its clock
+trees and routed globally, but global routing does not close (run G3), and the first detailed
+route of that dirty pass had not finished at this commit, so there is no routed database, GDS
+or whole sign-off run. The overflow lies where rectangle buffer 1 stands over window 2, and the
+next change is to the floorplan. The RTL of d10c7c1 is the candidate for the freeze, which is
+not declared until a routed pass stands on it. Its synthesis gives 90,282 cells, 665,105 um2 of
+cells and 1,897,943 um2 of macros, and at 46% utilization a core of 4,721.90 x 1,180.48 um
+(die 4,743.66 x 1,202.24 um). The open items are listed in `signoff/pending`.
 
 ## Targets
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at ss 100C 1.60 V | 13.333 ns, WNS >= 0 | +0.440 ns at placement, ideal clocks | e0e3bc7, P13 |
-| Output clock, setup at ss | 16.0 ns, WNS >= 0 | +4.412 ns at placement | e0e3bc7, P13 |
-| Hold at ff -40C 1.95 V | >= 0 | +0.036 ns after the tree and hold repair, with the shift mode's constraints also loaded | e0e3bc7, C2 |
-| Engine rate (bytes per 1,000 offered cycles) | >= 1000 | 1000, resolution 1, measured from the ports | 34b3fe3, bench run `workload` |
-| Two rectangles compressing at once | yes | yes, 19 overlapping pairs | 34b3fe3, bench run `workload` |
-| Core clock skew at ss | port registers within 500 ps of the mean | 0.446 ns over all 14,729 registers, 8.18 ns mean insertion | e0e3bc7, C2 |
-| Output clock skew at ss | port registers within 500 ps of the mean | 0.501 ns over all 178 registers, 2.26 ns mean insertion | e0e3bc7, C2 |
-| Global route | no overflow | at least 36,322 after 30 passes (open) | e0e3bc7, G2 |
-| Starting utilization | 46% | 45.9% (core 4,700 x 1,175 um) | e0e3bc7, P13 |
-| Placed cells | about 38,000 | 87,638 (84,482 synthesized, HASH_HEADS 32) | c679f07, P4 |
-| Scan chains | 8 | 8 stitched, 1,863 and 1,864 registers | e0e3bc7, P13 |
-| Four-state outputs after reset | none unknown | none, on the synthesized netlist | 34b3fe3, `scripts/xcheck.py` |
-| Line and branch coverage | 90% | 99.6% of lines, 99.2% of branches | 34b3fe3, sign-off's coverage check |
+| Core clock, setup at ss 100C 1.60 V | 13.333 ns, WNS >= 0 | -0.026 ns after the tree and repair; -5.850 ns at global route with 112,465 of overflow | 8f0e1a4, C4 and G3 |
+| Output clock, setup at ss | 16.0 ns, WNS >= 0 | +4.467 ns after the tree | 8f0e1a4, C4 |
+| Hold at ff -40C 1.95 V | >= 0 | +0.050 ns after the tree and hold repair; -0.943 ns at global route | 8f0e1a4, C4 and G3 |
+| Engine rate (bytes per 1,000 offered cycles) | >= 1000 | 1000, resolution 1, measured from the ports | d10c7c1, bench run `workload` |
+| Two rectangles compressing at once | yes | yes, 19 overlapping pairs | d10c7c1, bench run `workload` |
+| Core clock skew at ss | port registers within 500 ps of the mean | 0.318 ns over all 14,733 registers, 7.51 ns mean insertion | 8f0e1a4, C4 |
+| Output clock skew at ss | port registers within 500 ps of the mean | 0.463 ns over all 178 registers, 2.28 ns mean insertion | 8f0e1a4, C4 |
+| Global route | no overflow | 112,465 after 10 passes (open) | 8f0e1a4, G3 |
+| Starting utilization | 46% | 46.0% (core 4,721.90 x 1,180.48 um) | d10c7c1, P16 |
+| Placed cells | about 38,000 | 97,006 (90,282 synthesized, HASH_HEADS 32) | 8f0e1a4, P16 |
+| Scan chains | 8 | 8 stitched, 1,863 and 1,864 registers | 8f0e1a4, P16 |
+| Four-state outputs after reset | none unknown | none, on the placed netlist | 1cae842, `scripts/xcheck.py` |
+| Line and branch coverage | 90% | 99.6% of lines, 99.2% of branches | d10c7c1, sign-off's coverage check |
 | Static IR drop | within 3% per rail | not measured yet | |
-| Correlation, estimated against extracted delay | 10% on 95% of nets over 100 um | not measured yet | |
-| Correlation, global-route against sign-off slack | 0.4 ns on the 1,000 worst endpoints | not measured yet | |
+| Correlation, estimated against extracted delay | 10% on 95% of nets over 100 um | not measured on a clean route | |
+| Correlation, global-route against sign-off slack | 0.4 ns on the 1,000 worst endpoints | not measured on a clean route | |
 
 ## Layout of the repository
 
@@ -48,7 +50,7 @@ The open items are listed in `signoff/pending`.
 | `tests/` | model tests and the generated test cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and the technology set-up in `flow/tech/` |
-| `scripts/` | the floorplan and scan check, the scan shift simulation, the four-state reset check, the congestion map |
+| `scripts/` | the floorplan and scan check, the scan shift simulation, the four-state reset check, the congestion map, the RC fit, the slack correlation, the targets that signoff does not measure |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `runs/` | the run table, run records and layout pictures |
 
@@ -62,9 +64,21 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's tests, `signoff run signoff/caledonia_enc.toml --only lock,design,bench,mutants`,
+It runs the model's tests, `signoff run signoff/caledonia_enc.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement (with the scan chains), `signoff run --early` on the placed database
 and the floorplan and scan check. `make place` runs the flow alone, and `make cts groute droute
 finish gds views` goes on to the clock tree, routing, GDS and the hand-off views. Every stage
-reruns when the content of its inputs changes. The stages after global route have run only on
-a clock-tree database so far, never on a closed route.
+reruns when the content of its inputs changes.
+
+`make signoff` builds to GDS and the views, then runs the whole sign-off in every mode and
+corner and the project's own checks: the scan shift simulation and the four-state reset check
+on the final netlist, `scripts/targets.tcl` for the targets that signoff does not measure
+(utilization, placed cells, insertion delay and skew), and the two correlation figures. Each
+writes a verdict to `build/caledonia_enc/own/verdicts.txt`, and the target fails if any fails.
+It has not yet run to a verdict, because no route has finished. `make rc-fit` refits
+`flow/rc_table.tcl` to OpenRCX extraction of the routed block.
+
+A dirty pass reaches the later stages with limits on make's command line, as in runs G3 and R1:
+
+    make gds ROUTE_CONGESTION_ITERATIONS=10 ROUTE_OVERFLOW_LIMIT=10000000 ROUTE_ITERATIONS=2 \
+        ANTENNA_ROUNDS=0 ROUTE_DRC_LIMIT=100000000 ANTENNA_NET_LIMIT=10000000
