@@ -482,10 +482,10 @@ index. The bench passed with the same cycle count.
 
 The trial global route of P14 (T14, 15 passes, ``reports/t14_groute.txt``) ended at 46,780 of
 overflow, 22,552 of it on met1. It lies at x = 2,500 to 3,500 um over the full height, where
-rectangle buffer 1 stands above window 2. The palette is no longer the cause. The band there was
+rectangle buffer 1 stands above window 2. The palette's clock nets have left the report. The band there was
 only 21% full of cells, 1,065 of them wire repeaters, and 1,281 nets crossed the line x = 3,000
 um, against an estimated 800 horizontal tracks through the band and the north strip after the
-layer adjustments (track pitches over their heights, not a tool figure). Most of them are repair nets with no name, so their sources were not traced.
+layer adjustments (track pitches over their heights, not a tool figure).
 
 Routability-driven placement of the d10c7c1 netlist at 0.40 (P15) did not converge. Its
 overflow stayed at 0.36 for 21,000 Nesterov iterations and the run was stopped after 92
@@ -509,8 +509,25 @@ took 7 minutes and the first router iteration 77 minutes, which left 3,712,439 v
 second iteration was still running at this commit, so there is no routed database, GDS or whole
 sign-off run yet.
 
-Routing does not close on this floorplan with either placement mode, and the next change is to
-the floorplan and to what crosses the band at rectangle buffer 1 and window 2, not to the RTL.
-Not done in this pass: the nets crossing x = 3,000 um traced to their units, and any floorplan
-variant judged at global route.
+Tracing each net that crosses x = 3,000 um in P16 back through buffers and inverters to the
+register, macro pin or gate that drives it showed the cause. Of 1,626 crossing nets, 434 come
+from the palette read's own index and buffer registers (``read_index``, ``read_buffer``), and
+about 800 more from gates with no register name, mostly a21oi, nor3, nand2 and o211ai in size
+4, which by their kind and number look like its 128-way multiplexer (not traced further). Placement spreads the palette's 3,072 registers and their multiplexer over
+the band, so the select lines and the multiplexer tree run its whole length. Next to that, the
+read ports of rectangle buffer 1 and window 2 give 72 nets and the engines' write-back data 52.
 
+.. code-block:: text
+
+   nets crossing x = 3,000 um in P16, by source
+      250 u_color_counter.read_buffer
+      184 u_color_counter.read_index[]
+      204 a21oi_4, 141 nor3_4, 116 nand2_4, 96 o211ai_4, 49 o21ai_4 (no register name)
+       48 u_color_counter.insert_1[]
+       40 u_rect_buffer_1 dout1, 32 u_engine_2 window dout1
+       32 u_engine_3.writeback_data[], 20 u_engine_2.writeback_data[]
+
+The next change is therefore to keep the palette compact: a module of its own kept through
+synthesis, so that its cells can be fenced, or a read multiplexer that selects within each
+group of 16 entries first. Either may change the RTL, so the freeze waits for it. Not done in
+this pass: any such variant judged at global route.

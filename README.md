@@ -12,8 +12,9 @@ macros, built with our own Yosys and OpenROAD flow.
 The block is not signed off. It has been placed with its scan chains stitched, given its clock
 trees and routed globally, but global routing does not close (run G3), and the first detailed
 route of that dirty pass had not finished at this commit, so there is no routed database, GDS
-or whole sign-off run. The overflow lies where rectangle buffer 1 stands over window 2, and the
-next change is to the floorplan. The RTL of d10c7c1 is the candidate for the freeze, which is
+or whole sign-off run. The overflow lies where rectangle buffer 1 stands over window 2, and most
+nets crossing there belong to the palette's read, whose registers and multiplexer placement
+spreads along the middle band. The next change keeps the palette compact. The RTL of d10c7c1 is the candidate for the freeze, which is
 not declared until a routed pass stands on it. Its synthesis gives 90,282 cells, 665,105 um2 of
 cells and 1,897,943 um2 of macros, and at 46% utilization a core of 4,721.90 x 1,180.48 um
 (die 4,743.66 x 1,202.24 um). The open items are listed in `signoff/pending`.
