@@ -8,6 +8,7 @@
     "rtl/reset_sync.sv",
     "rtl/config_regs.sv",
     "rtl/pixel_in.sv",
+    "rtl/color_palette.sv",
     "rtl/color_counter.sv",
     "rtl/rect_buffer.sv",
     "rtl/rect_scheduler.sv",

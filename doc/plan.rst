@@ -55,8 +55,8 @@ Unit                       Modules                             Job
 =========================  ==================================  =============================================
 Input                      ``pixel_in``, ``config_regs``       parse headers, hold configuration, drive
                                                                ``pix_ready`` from a flop with a two-word skid
-Color counter              ``color_counter``                   hash lookup at one pixel a cycle, two palette
-                                                               banks, encoding choice, buffer writes
+Color counter              ``color_counter``,                  hash lookup at one pixel a cycle, two palette
+                           ``color_palette``                   banks, encoding choice, buffer writes
 Rectangle buffers          2 x ``rect_buffer``                 ping-pong storage of one rectangle each, then
                                                                of its compressed data
 Scheduler                  ``rect_scheduler``                  buffer states, streams, stream resets, order
@@ -98,7 +98,9 @@ being inserted is forwarded to later pixels of the same rectangle only, because 
 lands after the next read, and every pixel carries a rectangle tag for that. The pixel is
 written to its buffer with its palette index in bits [29:24], after the lookup's latency. The
 two palette banks of 64 colors, one for each buffer, are in flops behind clock gates, so the
-formatter can send one rectangle's palette while the next rectangle is counted.
+formatter can send one rectangle's palette while the next rectangle is counted. The banks and
+their read multiplexer form their own module, ``color_palette``, which synthesis keeps whole so
+that placement can find its cells.
 
 Deflate engine
 ~~~~~~~~~~~~~~
@@ -211,9 +213,9 @@ merge back to the formatter cross up to 2 mm, so each such path is registered at
 Macros sit on the core edge or at least 14 um from it so that every row gets taps.
 
 Port 1's address pins and clock of a window lie at its east end in R0 (right edge and the
-corners beside it), and port 0's at its west end. The output FIFO and ``enc_out`` take the
-channel between windows 1 and 2 beside the ``enc_*`` pins, so engines 1 and 2 are placed in the
-outer channels, and engines 0 and 3 above the end windows. Windows 0 and 1 are therefore
+corners beside it), and port 0's at its west end. The palette, the output FIFO and ``enc_out``
+take the channel between windows 1 and 2 beside the ``enc_*`` pins, so engines 1 and 2 are
+placed in the outer channels, and engines 0 and 3 above the end windows. Windows 0 and 1 are therefore
 mirrored (MY) and windows 2 and 3 kept in R0, so that each read port, which closes the match
 loop, faces its engine. The write port is not timing critical and is reached along the 40 um
 channel under the window.
@@ -221,7 +223,18 @@ channel under the window.
 Every signal between the middle band and the north strip, above all the writes into port 0 of
 both rectangle buffers and the hash table's lookups and inserts, must pass between the north
 row's macros, because they block met1 to met4. The channels either side of the hash table are
-therefore 200 um wide, and placement is kept out of them by soft blockages. Each macro's top
+therefore 200 um wide, and placement is kept out of them by soft blockages.
+
+The palette is 3,072 registers and a 128-way read multiplexer for 24 bits, about 158,000 um2
+of cells with their pin density. Placed by density alone, it spread over about 1.5 mm of the
+middle band, and some 1,300 of its nets crossed the band's narrowest point beside rectangle
+buffer 1, where the band has room for about 600 horizontal tracks. It is therefore placed
+first, on its own, in a region under the hash table between windows 1 and 2, 500 um high from
+the hash table's halo down, at a density of 0.55. The rest of the block is then placed around
+it at the usual density. The color counter writes the palette from above and the formatter
+reads it from beside it, so only its write and read ports leave the region, and the 208 um
+below it stay free for the output FIFO and ``enc_out``. Global placement counts every blockage
+against a region's space, so the channel blockages are lifted while the palette is placed. Each macro's top
 edge lies 0.8 um above a boundary of the 6.9 um global-routing cells, which leaves the cells
 along its upper pins their full capacity.
 

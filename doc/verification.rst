@@ -37,10 +37,11 @@ with a 95% interval.
 Mutants
 -------
 
-On the RTL of d10c7c1, the mutants check in CI catches 28 of 30 drawn mutants and 18 of 20 in
-control logic. A 31st, ``deflate_engine.sv`` line 468 (bit 2 of ``group_length`` inverted), was
-proved equivalent by the check there, and survived unproved in the run on the RTL of 7e83abc.
-Four survivors are known, and none can be reached by legal input:
+With the palette in its own module, the mutants check in CI catches 26 of 30 drawn mutants and
+19 of 20 in control logic. One survivor, ``deflate_engine.sv`` line 468 (bit 2 of
+``group_length`` inverted), was proved equivalent by the check in the run on the RTL of d10c7c1
+and survived unproved in this draw and in the one on the RTL of 7e83abc. Four other survivors
+are known, and none can be reached by legal input:
 
 - ``writeback_queue.sv`` line 87, engine 3: the wrong write matters only with about 74 bytes or
   more waiting in the queue, while the worst legal case found (a 64 x 8 bright gradient) fills
@@ -49,8 +50,8 @@ Four survivors are known, and none can be reached by legal input:
   which are below 64.
 - ``color_counter.sv`` line 299 (``replay_count`` never reset): the count runs down while the
   reset lasts, and every reset spans at least two clock edges.
-- ``color_counter.sv`` line 441, bank 0, group 3 (the group's index compare stuck at 1): that
-  group's clock gate then opens on every insert into the bank, and an insert of index i also
+- ``color_palette.sv`` line 34, group 3 of either bank (the group's index compare stuck at 1):
+  that group's clock gate then opens on every insert into the bank, and an insert of index i also
   loads entry 48 + (i mod 16). Indices are given in order of first appearance, so each such
   entry is loaded again by its own insert before the formatter can read it, and a rectangle
   reads only the entries that it wrote. The mutant changes the clock power, not the output.

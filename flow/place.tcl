@@ -6,7 +6,86 @@ set block [ord::get_db_block]
 # conb_1 beside some cells breaks npc.2, so it keeps a site free on each side
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# palette
+# Spread by density alone, the palette's 3,072 registers and its read multiplexer filled about
+# 1.5 mm of the middle band, and the multiplexer's nets overflowed global routing there. The
+# palette is therefore placed first, in a region under the hash table between the two windows
+# below it, where the color counter writes it and the formatter reads it. The rest of the
+# block is then placed around it.
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set hash_table {}
+set windows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        if {[string match *u_hash_table* [$inst getName]]} {
+            lappend hash_table $inst
+        } elseif {[string match *u_window* [$inst getName]]} {
+            lappend windows $inst
+        }
+    }
+}
+if {[llength $hash_table] != 1} {
+    error "expected one hash-table macro, found [llength $hash_table]"
+}
+set hash_box [$hash_table getBBox]
+set hash_centre [expr {([$hash_box xMin] + [$hash_box xMax]) / 2}]
+set region_left [[$block getCoreArea] xMin]
+set region_right [[$block getCoreArea] xMax]
+foreach window $windows {
+    set box [$window getBBox]
+    if {[$box xMax] <= $hash_centre} {
+        set region_left [expr {max($region_left, [$box xMax] + $halo)}]
+    } elseif {[$box xMin] >= $hash_centre} {
+        set region_right [expr {min($region_right, [$box xMin] - $halo)}]
+    }
+}
+set region_top [expr {[$hash_box yMin] - $halo}]
+set region_bottom [expr {$region_top - round($::env(PALETTE_REGION_HEIGHT) * $dbu)}]
+
+set region [odb::dbRegion_create $block palette]
+odb::dbBox_create $region $region_left $region_bottom $region_right $region_top
+set group [odb::dbGroup_create $region palette]
+foreach inst [$block getInsts] {
+    if {[string match u_color_counter.u_palette.* [$inst getName]]} {
+        $group addInst $inst
+    }
+}
+set palette [$group getInsts]
+if {[llength $palette] < 3072} {
+    error "palette region holds [llength $palette] cells, fewer than its registers"
+}
+puts [format "palette region %.1f %.1f %.1f %.1f um, %d cells" [expr {$region_left / double($dbu)}] \
+    [expr {$region_bottom / double($dbu)}] [expr {$region_right / double($dbu)}] \
+    [expr {$region_top / double($dbu)}] [llength $palette]]
+
+# Global placement counts every placement blockage against a region's own space as well, so
+# the channel blockages of the floorplan are lifted while the palette is placed. Empty regions
+# in their place make it diverge. Only the palette's places are kept from this run, so its
+# density is the palette's own.
+set channels {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+}
+global_placement -density $::env(PALETTE_DENSITY)
+
+foreach inst $palette {
+    $inst setPlacementStatus FIRM
+}
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
+foreach corners $channels {
+    set blockage [odb::dbBlockage_create $block {*}$corners]
+    $blockage setSoft
+}
+
+# everything else
 global_placement -density $::env(PLACE_DENSITY) {*}$::env(GLOBAL_PLACEMENT_ARGS)
+foreach inst $palette {
+    $inst setPlacementStatus PLACED
+}
 
 # scan chains
 # Stitched by location once the registers have their places, and before repair, so that the

@@ -12,7 +12,7 @@ FAST_CORNER = ff_n40C_1v95
 
 # synthesis
 CLOCK_PERIOD_PS = 13333
-KEEP_MODULES = deflate_engine stream_feeder
+KEEP_MODULES = deflate_engine stream_feeder color_palette
 
 # floorplan
 CORE_UTILIZATION = 0.46
@@ -38,6 +38,11 @@ CLOCK_LAYERS = met3-met5
 # Nesterov iterations), so placement runs in plain mode at the density of run P8.
 PLACE_DENSITY = 0.45
 GLOBAL_PLACEMENT_ARGS =
+# The palette is placed first, in a region from the hash table's halo down, and at its own
+# density. Its 158,000 um2 of cells, scan registers and pin density included, fill the region
+# to 52%, and the 208 um below it are left to the output FIFO and enc_out beside the enc_* pins.
+PALETTE_REGION_HEIGHT = 500
+PALETTE_DENSITY = 0.55
 
 # clock tree and post-tree repair
 HOLD_MARGIN = 0.05

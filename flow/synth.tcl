@@ -54,6 +54,12 @@ setundef -zero
 abc -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c" \
     -liberty $::env(SLOW_LIB) {*}$dont_use -constr $out/abc.constr -D $::env(CLOCK_PERIOD_PS)
 
+# Cells of the kept modules are given public names, so that flattening adds the instance path
+# and placement can find every cell of one module by name.
+foreach module $::env(KEEP_MODULES) {
+    yosys rename -enumerate -pattern cell_% $module\$*/c:\$*
+}
+
 # flatten for OpenROAD
 setattr -mod -unset keep_hierarchy
 flatten

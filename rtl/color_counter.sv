@@ -423,56 +423,18 @@ module color_counter (
         end
     end
 
-    // Palette banks
-    // The entries of a bank share a clock gate in groups of 2**GROUP_BITS, opened by an insert
-    // into the group, and each entry loads only when the insert names it. One gate for each
-    // entry gave 128 small clock trees over the same area, which global routing could not fit.
-    localparam int GROUP_BITS = 4;
-    localparam int PALETTE_GROUP = 1 << GROUP_BITS;
-
-    logic [23:0] palette [2][64];
-
-    for (genvar bank = 0; bank < 2; bank++) begin : gen_bank
-        for (genvar group = 0; group < 64 / PALETTE_GROUP; group++) begin : gen_group
-            logic group_clock;
-            logic group_write;
-
-            assign group_write = insert_1.live & (insert_1.buffer == 1'(bank))
-                & (insert_1.index[5:GROUP_BITS] == (6 - GROUP_BITS)'(group));
-
-            clock_gate u_clock_gate (
-                .clk         (clk),
-                .enable      (group_write),
-                .test_enable (scan_en),
-                .gated_clk   (group_clock)
-            );
-
-            for (genvar slot = 0; slot < PALETTE_GROUP; slot++) begin : gen_entry
-                logic [23:0] entry_color;
-
-                always_ff @(posedge group_clock) begin
-                    if (insert_1.index[GROUP_BITS-1:0] == GROUP_BITS'(slot)) begin
-                        entry_color <= insert_1.color;
-                    end
-                end
-
-                assign palette[bank][group * PALETTE_GROUP + slot] = entry_color;
-            end
-        end
-    end
-
-    // Palette read
-    // The palette spans much of the middle band, so its read is registered at both ends: the
-    // index is taken again here, beside the multiplexer, and the color leaves from a register.
-    // The color comes two cycles after the index.
-    logic       read_buffer;
-    logic [5:0] read_index;
-
-    always_ff @(posedge clk) begin
-        read_buffer <= palette_read_buffer;
-        read_index <= palette_read_index;
-        palette_read_color <= palette[read_buffer][read_index];
-    end
+    // Palette
+    color_palette u_palette (
+        .clk          (clk),
+        .scan_en      (scan_en),
+        .write_enable (insert_1.live),
+        .write_buffer (insert_1.buffer),
+        .write_index  (insert_1.index),
+        .write_color  (insert_1.color),
+        .read_buffer  (palette_read_buffer),
+        .read_index   (palette_read_index),
+        .read_color   (palette_read_color)
+    );
 
     // Checks
     logic [1:0] counting;

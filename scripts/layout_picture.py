@@ -15,6 +15,7 @@ UNITS = [
     ("u_engine_2", (90, 170, 60)),
     ("u_engine_3", (60, 130, 220)),
     ("u_feeder_", (170, 90, 200)),
+    ("u_color_counter.u_palette", (200, 50, 110)),
     ("u_color_counter", (220, 200, 60)),
     ("u_pixel_in", (120, 200, 200)),
     ("u_config_regs", (120, 200, 200)),
