@@ -254,7 +254,7 @@ detailed route yet, so no DRC count or sign-off figure exists.
      - n/a
    * - R1
      - G3's database, 2 router iterations (dirty pass)
-     - detailed route (not finished at this commit)
+     - detailed route (stopped in its second iteration, no database)
      - n/a
      - n/a
      - n/a
@@ -262,10 +262,42 @@ detailed route yet, so no DRC count or sign-off figure exists.
      - 3,712,439 after the first iteration
      - n/a
      - n/a
+   * - P17
+     - palette kept as ``color_palette``, placed in a 603 x 600 um region under the hash table
+       in one run with the rest, channel blockages lifted
+     - placement, trial global route (T17)
+     - -0.158
+     - -0.270
+     - 0.161
+     - 37,598
+     - n/a
+     - 0.925 placed
+     - 92,371 synthesized
+   * - P18
+     - 59ce999: palette placed first, in a 603 x 500 um region at 0.55, then the rest at 0.45
+     - placement, trial global route (T18)
+     - 0.718
+     - 0.000
+     - 0.084
+     - 26,382
+     - n/a
+     - 0.918 placed
+     - 92,371 synthesized
+   * - C5
+     - P18's database
+     - clock tree and repair
+     - 1.326
+     - 0.000
+     - 0.051
+     - n/a
+     - n/a
+     - 0.969 placed
+     - 1,913 tree cells, 254 hold buffers, no setup buffers
 
 Records: `match loop`_ (P1 to P3), `first clean placement`_ (P4), `clock tree and global
 route`_ (C1, G1), `routing congestion`_ (P5 to P12), `palette clocks`_ (P13, C2, C3, G2) and
-`grouped palette gates and the first dirty pass`_ (P14 to P16, C4, G3, R1).
+`grouped palette gates and the first dirty pass`_ (P14 to P16, C4, G3, R1) and `palette
+region`_ (P17 to P19, C5, G4, R2).
 
 The figures of C1 and G1 come from an uncommitted copy of the stage scripts that were committed
 right after them, run on P4's database; ``reports/c1_g1_summary.txt`` holds the tool's lines.
@@ -531,3 +563,58 @@ The next change is therefore to keep the palette compact: a module of its own ke
 synthesis, so that its cells can be fenced, or a read multiplexer that selects within each
 group of 16 entries first. Either may change the RTL, so the freeze waits for it. Not done in
 this pass: any such variant judged at global route.
+
+Palette region
+--------------
+
+The palette became a module of its own, ``color_palette``, kept whole through synthesis, and
+its cells now carry its instance path, so placement can find all 16,886 of them. Synthesis
+gave 92,371 cells, 2,089 more than d10c7c1, since the module boundary stops some sharing of
+the write decode. The bench, mutants and coverage gave the same results as before.
+
+Three ways of holding the palette in a region failed before one worked:
+
+.. code-block:: text
+
+   [ERROR GPL-0301] Utilization 150.911 % exceeds 100%.
+   [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being -nan.
+   [ERROR DPL-0036] Detailed placement failed.
+
+Global placement counts every placement blockage against each region's space, so the two soft
+channel blockages (160,384 um2) made the palette's 265,250 um2 region look full. Empty regions
+standing in for the blockages made it diverge. With the blockages lifted, placement ran, but
+legalization kept the region, and 144 repair buffers on the palette's nets, which are not in
+its group, could not be moved out of it within the displacement limit. The region now only
+guides global placement.
+
+P17 held the palette in a 603 x 600 um region between windows 1 and 2 and placed everything in
+one run. Its trial route T17 ended at 37,598, against 46,780 for T14, but the region pushed the
+output FIFO and ``enc_out`` into the 40 um channel under the windows, and with the channel
+blockages lifted the color counter filled both channels beside the hash table. The overflow
+moved there, over the windows and over the hash table.
+
+P18 (59ce999) places the palette first, alone, in a 603 x 500 um region at 0.55, then fixes it
+and places the rest at 0.45 with the channel blockages back. Setup at placement met with
+0.718 ns to spare, and the trial route T18 ended at 26,382:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            594599        287991           48.43%             5 /  2 / 11954
+   met2            623517        269492           43.22%             1 /  6 / 6094
+   met3            670056        278561           41.57%             5 /  1 / 5361
+   met4            425383         76745           18.04%             1 /  4 / 2308
+   met5             79255         23512           29.67%             3 /  1 / 665
+   Total          2392810        936301           39.13%            15 / 14 / 26382
+
+The overflow has left the band beside rectangle buffer 1. About 11,000 of it now lies in the
+palette region itself, where the 128-way multiplexer's select and data nets meet at 52%
+density, about 5,000 over the hash table and about 5,000 south of the windows' tops. In the
+congestion report's net names, the palette's ``entry_color`` and ``group_clock`` nets carry
+the largest named shares.
+
+.. image:: placed_p18.png
+
+C5 built the tree on P18 with setup met by 1.326 ns and hold by 0.051 ns at ff, and 0.269 ns
+of skew over the 14,734 core registers at ss (``reports/c5_cts_timing.txt``).
+
