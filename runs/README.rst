@@ -283,6 +283,16 @@ detailed route yet, so no DRC count or sign-off figure exists.
      - n/a
      - 0.918 placed
      - 92,371 synthesized
+   * - P19
+     - as P18, with the palette's region in the north-west corner (1,228 x 290 um at 0.50)
+     - placement (failed in scan stitching)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 92,371 synthesized
    * - C5
      - P18's database
      - clock tree and repair
@@ -293,6 +303,16 @@ detailed route yet, so no DRC count or sign-off figure exists.
      - n/a
      - 0.969 placed
      - 1,913 tree cells, 254 hold buffers, no setup buffers
+   * - G4
+     - C5's database, 30 congestion passes (dirty pass)
+     - global route
+     - -0.328 (out_clk -2.749)
+     - -265.364
+     - -0.583
+     - 40,782
+     - n/a
+     - n/a
+     - n/a
 
 Records: `match loop`_ (P1 to P3), `first clean placement`_ (P4), `clock tree and global
 route`_ (C1, G1), `routing congestion`_ (P5 to P12), `palette clocks`_ (P13, C2, C3, G2) and
@@ -617,4 +637,37 @@ the largest named shares.
 
 C5 built the tree on P18 with setup met by 1.326 ns and hold by 0.051 ns at ff, and 0.269 ns
 of skew over the 14,734 core registers at ss (``reports/c5_cts_timing.txt``).
+
+P19 tried the palette in the free north-west corner, beside engine 0 and away from the band,
+where only its 63 port nets would have to leave it. Both global placements ran, but the scan
+stitching stopped:
+
+.. code-block:: text
+
+   Error: place.tcl, 89 chain 1 has no register that may end it
+
+Stitching by location gave chain 1 nothing but palette registers, which no reset clears, so
+the chain had no register that may end it. Not done: a stitching order that gives every chain
+a reset register at its end with the palette in a corner, and a trial route of that placement.
+
+G4, the global route of C5 with 30 congestion passes, ended at 40,782, more than T18 because
+the clock trees now route too (``reports/g4_groute.txt``). The palette's group clocks carry a
+large share:
+
+.. code-block:: text
+
+   overflow shared by net name, digits folded
+      12209  u_color_counter.u_palette.gen_bank\[#\].gen_group\[#\].gen_entry\[#\].entry_color\[#\]
+       6880  clknet_leaf_#_u_color_counter.u_palette.gen_bank\[#\].gen_group\[#\].group_clock
+       4020  clknet_#_#__leaf_u_color_counter.u_palette.gen_bank\[#\].gen_group\[#\].group_clock
+       1640  clknet_#_u_color_counter.u_palette.gen_bank\[#\].gen_group\[#\].group_clock
+
+Placement orders the palette's registers by bit, which keeps each bit's 128-way multiplexer
+short, so the 384 registers of one group spread over the whole region, and the eight group
+trees cover the same 603 x 500 um. The same cause as in P13, with eight trees in place of 128.
+A read that selects within each group of 16 first, beside the group's registers, and then
+among the eight groups would let placement keep a group's registers together. That changes the
+RTL and was not tried in this pass. The worst setup paths on the detoured wires are the
+``enc_tready`` input into ``enc_out`` (-2.749 ns, out_clk), ``scan_in[7]`` into the head of
+chain 7 under its 13.333 ns bound (-0.732 ns) and core_clk paths at -0.328 ns. Antenna repair was skipped with overflow left, as the flow intends.
 
