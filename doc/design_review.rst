@@ -80,9 +80,9 @@ First review
      - The window word is compared from the SRAM's output in the second half of the cycle and
        the decision picks the next address before the edge
      - ``incompressible`` (short matches at every offset); match loop met at placement in runs
-       P3, P4 (+0.176 ns) and P13 (+0.440 ns); after the tree in run C4 the block's worst slack,
-       -0.026 ns, is on engine 3's ``history_limit``, not the loop; not yet timed on a routed
-       layout
+       P3, P4 (+0.176 ns), P13 (+0.440 ns) and P18 (+0.718 ns for the whole block); met after
+       the tree in run C5 (+1.326 ns); on the dirty global route G4 the core's worst slack,
+       -0.328 ns, is not on the loop; timed on the routed layout by the sign-off run of R2
    * - 11
      - ``pix_ready`` cannot follow a hash collision in the same cycle
      - medium
@@ -94,8 +94,9 @@ First review
      - medium
      - Windows 40 um above the south core edge
      - floorplan check in CI (window lift about 40 um, tops on the routing grid, runs P13 and
-       P16); global route still overflows over window 2 and under rectangle buffer 1 (runs G2
-       and G3), from the nets that cross the band there
+       P16, P18); global route still overflows (runs G2 to G4), in G4 mostly in the palette's
+       region and over windows 1 and 2, while the channels under the windows carry the
+       lower-edge pins' nets; detailed route of the dirty pass in run R2
 
 Second review
 -------------
@@ -149,4 +150,5 @@ Second review
      - Duty cycle of 45% to 55% specified at the port; ``core_clk`` constrained with its falling
        edge at 7.333 ns
      - match loop timed against the 7.333 ns falling edge in the ``func`` mode, met at
-       placement in runs P4 and P13; not yet timed on a routed layout
+       placement in runs P4, P13 and P18 and after the tree in run C5; timed on the routed
+       layout by the sign-off run of R2

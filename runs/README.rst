@@ -282,7 +282,7 @@ detailed route yet, so no DRC count or sign-off figure exists.
      - 26,382
      - n/a
      - 0.918 placed
-     - 92,371 synthesized
+     - 97,469 placed, 8 chains of 1,863 and 1,864
    * - P19
      - as P18, with the palette's region in the north-west corner (1,228 x 290 um at 0.50)
      - placement (failed in scan stitching)
@@ -311,6 +311,16 @@ detailed route yet, so no DRC count or sign-off figure exists.
      - -0.583
      - 40,782
      - n/a
+     - n/a
+     - n/a
+   * - R2
+     - G4's database, 3 router iterations, no antenna rounds (dirty pass)
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 40,782 at its start
+     - 272,232 after the first iteration, 182,789 after the second
      - n/a
      - n/a
 
@@ -670,4 +680,23 @@ among the eight groups would let placement keep a group's registers together. Th
 RTL and was not tried in this pass. The worst setup paths on the detoured wires are the
 ``enc_tready`` input into ``enc_out`` (-2.749 ns, out_clk), ``scan_in[7]`` into the head of
 chain 7 under its 13.333 ns bound (-0.732 ns) and core_clk paths at -0.328 ns. Antenna repair was skipped with overflow left, as the flow intends.
+
+RTL freeze
+----------
+
+The RTL is frozen at 59ce999. The palette module was the last change that a run called for
+(G3's trace of the nets crossing the band, then P18). G4's report points at the palette's
+group clocks next, which a placement that keeps each group's registers together can address
+in the flow without a change to the RTL. From here on an RTL change goes through an ECO.
+
+==============================  ==============================
+Synthesized cells               92,371
+Cell area                       670,938 um2
+Macro area (seven SRAMs)        1,897,943 um2
+Core at 46% utilization         4,721.90 x 1,180.48 um (46.1%)
+Die                             4,743.66 x 1,202.24 um
+==============================  ==============================
+
+The figures are the synthesis and floorplan reports of the R2 pass
+(``reports/freeze_59ce999.txt``).
 

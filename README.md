@@ -7,35 +7,34 @@ filtered data on four deflate engines with fixed Huffman codes, and sends each r
 packet on a 64-bit AXI4-Stream at 62.5 MHz. It is one flat sky130hd level with seven SRAM
 macros, built with our own Yosys and OpenROAD flow.
 
-![Placed layout](runs/placed_p16.png)
+![Placed layout](runs/placed_p18.png)
 
-The block is not signed off. It has been placed with its scan chains stitched, given its clock
-trees and routed globally, but global routing does not close (run G3), and the first detailed
-route of that dirty pass had not finished at this commit, so there is no routed database, GDS
-or whole sign-off run. The overflow lies where rectangle buffer 1 stands over window 2, and most
-nets crossing there belong to the palette's read, whose registers and multiplexer placement
-spreads along the middle band. The next change keeps the palette compact. The RTL of d10c7c1 is the candidate for the freeze, which is
-not declared until a routed pass stands on it. Its synthesis gives 90,282 cells, 665,105 um2 of
-cells and 1,897,943 um2 of macros, and at 46% utilization a core of 4,721.90 x 1,180.48 um
-(die 4,743.66 x 1,202.24 um). The open items are listed in `signoff/pending`.
+The block is not signed off. The RTL is frozen at commit 59ce999. Its synthesis gives 92,371
+cells, 670,938 um2 of cells and 1,897,943 um2 of macros, and at 46% utilization a core of
+4,721.90 x 1,180.48 um (die 4,743.66 x 1,202.24 um), which is the outline for the
+specification's limits. The palette is placed first in a region of its own under the hash
+table (run P18). The first full pass with that placement has its clock trees, but global
+routing does not close (40,782 of overflow, run G4), so the detailed route, GDS and sign-off run
+that follow are a dirty pass (run R2). The open items are listed in `signoff/pending`.
 
 ## Targets
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at ss 100C 1.60 V | 13.333 ns, WNS >= 0 | -0.026 ns after the tree and repair; -5.850 ns at global route with 112,465 of overflow | 8f0e1a4, C4 and G3 |
-| Output clock, setup at ss | 16.0 ns, WNS >= 0 | +4.467 ns after the tree | 8f0e1a4, C4 |
-| Hold at ff -40C 1.95 V | >= 0 | +0.050 ns after the tree and hold repair; -0.943 ns at global route | 8f0e1a4, C4 and G3 |
-| Engine rate (bytes per 1,000 offered cycles) | >= 1000 | 1000, resolution 1, measured from the ports | d10c7c1, bench run `workload` |
-| Two rectangles compressing at once | yes | yes, 19 overlapping pairs | d10c7c1, bench run `workload` |
-| Core clock skew at ss | port registers within 500 ps of the mean | 0.318 ns over all 14,733 registers, 7.51 ns mean insertion | 8f0e1a4, C4 |
-| Output clock skew at ss | port registers within 500 ps of the mean | 0.463 ns over all 178 registers, 2.28 ns mean insertion | 8f0e1a4, C4 |
-| Global route | no overflow | 112,465 after 10 passes (open) | 8f0e1a4, G3 |
-| Starting utilization | 46% | 46.0% (core 4,721.90 x 1,180.48 um) | d10c7c1, P16 |
-| Placed cells | about 38,000 | 97,006 (90,282 synthesized, HASH_HEADS 32) | 8f0e1a4, P16 |
-| Scan chains | 8 | 8 stitched, 1,863 and 1,864 registers | 8f0e1a4, P16 |
+| Core clock, setup at ss 100C 1.60 V | 13.333 ns, WNS >= 0 | +0.718 ns at placement, +1.326 ns after the tree and repair; -0.328 ns at global route with 40,782 of overflow | 59ce999, P18, C5 and G4 |
+| Output clock, setup at ss | 16.0 ns, WNS >= 0 | +3.455 ns after the tree; -2.749 ns at global route | 59ce999, C5 and G4 |
+| Hold at ff -40C 1.95 V | >= 0 | +0.051 ns after the tree and hold repair; -0.583 ns at global route | 59ce999, C5 and G4 |
+| Engine rate (bytes per 1,000 offered cycles) | >= 1000 | 1000, resolution 1, measured from the ports | 59ce999, bench run `workload` |
+| Two rectangles compressing at once | yes | yes, 19 overlapping pairs | 59ce999, bench run `workload` |
+| Core clock skew at ss | port registers within 500 ps of the mean | 0.269 ns over all 14,734 registers, 6.52 ns mean insertion | 59ce999, C5 |
+| Output clock skew at ss | port registers within 500 ps of the mean | 0.518 ns over all 178 registers, 2.78 ns mean insertion | 59ce999, C5 |
+| Global route | no overflow | 40,782 after 30 passes (open) | 59ce999, G4 |
+| Detailed route | no violations | 182,789 after the second of three router iterations (open) | 59ce999, R2 |
+| Starting utilization | 46% | 46.1% (core 4,721.90 x 1,180.48 um) | 59ce999, P18 |
+| Placed cells | about 38,000 | 97,469 (92,371 synthesized, HASH_HEADS 32) | 59ce999, P18 |
+| Scan chains | 8 | 8 stitched, 1,863 and 1,864 registers | 59ce999, P18 |
 | Four-state outputs after reset | none unknown | none, on the placed netlist | 1cae842, `scripts/xcheck.py` |
-| Line and branch coverage | 90% | 99.6% of lines, 99.2% of branches | d10c7c1, sign-off's coverage check |
+| Line and branch coverage | 90% | 99.6% of lines, 99.2% of branches | 59ce999, sign-off's coverage check |
 | Static IR drop | within 3% per rail | not measured yet | |
 | Correlation, estimated against extracted delay | 10% on 95% of nets over 100 um | not measured on a clean route | |
 | Correlation, global-route against sign-off slack | 0.4 ns on the 1,000 worst endpoints | not measured on a clean route | |
@@ -79,7 +78,10 @@ writes a verdict to `build/caledonia_enc/own/verdicts.txt`, and the target fails
 It has not yet run to a verdict, because no route has finished. `make rc-fit` refits
 `flow/rc_table.tcl` to OpenRCX extraction of the routed block.
 
-A dirty pass reaches the later stages with limits on make's command line, as in runs G3 and R1:
+A dirty pass reaches the later stages with limits on make's command line, as in runs G4 and R2:
 
-    make gds ROUTE_CONGESTION_ITERATIONS=10 ROUTE_OVERFLOW_LIMIT=10000000 ROUTE_ITERATIONS=2 \
-        ANTENNA_ROUNDS=0 ROUTE_DRC_LIMIT=100000000 ANTENNA_NET_LIMIT=10000000
+    make signoff ROUTE_OVERFLOW_LIMIT=10000000 ROUTE_ITERATIONS=2 ANTENNA_ROUNDS=0 \
+        ROUTE_DRC_LIMIT=100000000 ANTENNA_NET_LIMIT=10000000 ROUTE_THREADS=14
+
+Detailed routing keeps its own thread count, so `THREADS` must not be given on the same
+command line, where it would override `ROUTE_THREADS`.
