@@ -320,9 +320,9 @@ detailed route yet, so no DRC count or sign-off figure exists.
      - n/a
      - n/a
      - 40,782 at its start
-     - 272,232 after the first iteration, 182,789 after the second
-     - n/a
-     - n/a
+     - 177,291 after the third (25,039 markers in the database)
+     - 1.267 placed, with 30,505 decap cells
+     - 1,215 antenna nets
 
 Records: `match loop`_ (P1 to P3), `first clean placement`_ (P4), `clock tree and global
 route`_ (C1, G1), `routing congestion`_ (P5 to P12), `palette clocks`_ (P13, C2, C3, G2) and
@@ -680,6 +680,22 @@ among the eight groups would let placement keep a group's registers together. Th
 RTL and was not tried in this pass. The worst setup paths on the detoured wires are the
 ``enc_tready`` input into ``enc_out`` (-2.749 ns, out_clk), ``scan_in[7]`` into the head of
 chain 7 under its 13.333 ns bound (-0.732 ns) and core_clk paths at -0.328 ns. Antenna repair was skipped with overflow left, as the flow intends.
+
+R2 is the detailed route of G4, run dirty with three router iterations and no antenna rounds
+(``reports/r2_droute.txt``). Pin access took 4 minutes and the three iterations 78 minutes on
+14 threads, against 77 minutes for R1's first iteration alone on 8:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 272232.
+   [INFO DRT-0199]   Number of violations = 182789.
+   [INFO DRT-0199]   Number of violations = 177291.
+
+Shorts are 84% of what is left, on every layer from met1 to met5, so the router is out of
+tracks rather than fighting spacing rules, as the overflow of G4 said it would be. Every net was
+routed. The database holds 25,039 markers, since the router merges neighbouring violations,
+and 1,215 nets break the antenna rules. Fill, GDS and the hand-off views followed on this
+database, and make signoff ran on it.
 
 RTL freeze
 ----------
