@@ -64,7 +64,7 @@ foreach module $::env(KEEP_MODULES) {
 setattr -mod -unset keep_hierarchy
 flatten
 opt_clean -purge
-splitnets -ports
+splitnets
 hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
 insbuf -buf sky130_fd_sc_hd__buf_2 A X
 opt_clean -purge

@@ -68,6 +68,13 @@ driver = "sky130_fd_sc_hd__buf_2"
 name = "*_rst_n"
 driver = "sky130_fd_sc_hd__buf_2"
 
+# The lockup latch joins the out_clk registers that lead chain 7 to the core registers after
+# them, so that the chain shifts across the two clocks without a hold race.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_7"]
+reason = "scan lockup latch between the out_clk and core_clk parts of chain 7"
+
 # Clock domain crossings
 [[crossing]]
 scheme = "synchroniser"
