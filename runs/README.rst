@@ -697,6 +697,52 @@ routed. The database holds 25,039 markers, since the router merges neighbouring 
 and 1,215 nets break the antenna rules. Fill, GDS and the hand-off views followed on this
 database, and make signoff ran on it.
 
+Sign-off of the dirty pass
+--------------------------
+
+``make signoff`` ran on R2 with the dirty limits on make's command line: fill, GDS and the
+views at three corners, then ``signoff run`` in full in both modes at every corner. The
+checks that finished:
+
+==============  ==========  ===========================================================
+Check           Result      Figure
+==============  ==========  ===========================================================
+lock, design    PASS
+bench, size     PASS        14 of 14 runs; 92,371 cells
+coverage        PASS        99.6% of lines, 99.2% of branches
+mutants         PASS        26 of 30, 19 of 20 in control logic
+equiv, rtl      PASS        synthesized and final netlists against the RTL
+crossings       PASS
+grid, macros    PASS
+placement       PASS
+corners, sdc    PASS
+constrained     PASS
+exceptions      PASS
+gatesim         ERROR       bus ports split into bits in both netlists
+structure       FAIL        the scan lockup latch was not listed
+antenna         OPEN        1,215 nets
+power, ir       OPEN        could not run, for the same reason as gatesim
+parasitics      FAIL        only its pending row, under which nothing failed
+electrical      FAIL        16,073 pins over the slew limit at ss
+slack           OPEN        setup -4.697 ns at ss, hold -0.750 ns, removal -1.089 ns
+clocks          OPEN        out_clk port skew 1.381 ns at ss
+routing         OPEN        3 of 25 rule items clean
+lvs             OPEN        3,201 shorts and 8,166 wire faults at the macros' edges
+==============  ==========  ===========================================================
+
+The timing misses gather in ``enc_out`` and its ports, under the congestion south of the
+palette's region, where the route detours the ``enc_tready`` net (813 fF, 6.1 ns of slew at
+ss) and the out_clk tree. The shorts and the macro-edge faults are the router's, left after
+three iterations.
+
+Two faults were the flow's own. Synthesis split the bus ports into bits (``splitnets -ports``),
+so the bench could not bind ``pix_data``, ``enc_tdata``, ``enc_tkeep``, ``scan_in`` and
+``scan_out``, and gatesim, power and IR drop did not run. Synthesis now keeps the buses. A
+trial build of that change placed exactly as P18 (+0.718 ns, the same area) and passed the 69
+floorplan and scan checks, but it has not been through the rest of a pass. The lockup latch of
+chain 7 is now listed in the sign-off configuration with its reason. The ``parasitics`` row has
+left ``signoff/pending``, and rows for gatesim and electrical have joined it.
+
 RTL freeze
 ----------
 
