@@ -15,7 +15,8 @@ cells, 670,938 um2 of cells and 1,897,943 um2 of macros, and at 46% utilization 
 specification's limits. The palette is placed first in a region of its own under the hash
 table (run P18). The first full pass with that placement has its clock trees, but global
 routing does not close (40,782 of overflow, run G4), so the detailed route, GDS and sign-off run
-that follow are a dirty pass (run R2). The open items are listed in `signoff/pending`.
+that follow are a dirty pass (run R2), whose results are in `runs/README.rst`. The open items
+are listed in `signoff/pending`.
 
 ## Targets
 
@@ -29,7 +30,7 @@ that follow are a dirty pass (run R2). The open items are listed in `signoff/pen
 | Core clock skew at ss | port registers within 500 ps of the mean | 0.269 ns over all 14,734 registers, 6.52 ns mean insertion | 59ce999, C5 |
 | Output clock skew at ss | port registers within 500 ps of the mean | 0.518 ns over all 178 registers, 2.78 ns mean insertion | 59ce999, C5 |
 | Global route | no overflow | 40,782 after 30 passes (open) | 59ce999, G4 |
-| Detailed route | no violations | 182,789 after the second of three router iterations (open) | 59ce999, R2 |
+| Detailed route | no violations | 177,291 after three router iterations (open), every net routed | 59ce999, R2 |
 | Starting utilization | 46% | 46.1% (core 4,721.90 x 1,180.48 um) | 59ce999, P18 |
 | Placed cells | about 38,000 | 97,469 (92,371 synthesized, HASH_HEADS 32) | 59ce999, P18 |
 | Scan chains | 8 | 8 stitched, 1,863 and 1,864 registers | 59ce999, P18 |
@@ -75,7 +76,7 @@ corner and the project's own checks: the scan shift simulation and the four-stat
 on the final netlist, `scripts/targets.tcl` for the targets that signoff does not measure
 (utilization, placed cells, insertion delay and skew), and the two correlation figures. Each
 writes a verdict to `build/caledonia_enc/own/verdicts.txt`, and the target fails if any fails.
-It has not yet run to a verdict, because no route has finished. `make rc-fit` refits
+It has run on the dirty pass R2. `make rc-fit` refits
 `flow/rc_table.tcl` to OpenRCX extraction of the routed block.
 
 A dirty pass reaches the later stages with limits on make's command line, as in runs G4 and R2:
