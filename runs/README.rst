@@ -701,8 +701,16 @@ Sign-off of the dirty pass
 --------------------------
 
 ``make signoff`` ran on R2 with the dirty limits on make's command line: fill, GDS and the
-views at three corners, then ``signoff run`` in full in both modes at every corner. The
-checks that finished:
+views at three corners, then ``signoff run`` in full in both modes at every corner, which took
+70 minutes with 6 cores, 42 of them in the DRC deck. Its last line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL caledonia_enc (not signed off): 17 passed; failed: gatesim, structure,
+   parasitics, electrical, record; open: routing, antenna, power, ir, drc, lvs, slack, clocks;
+   not applicable: frozen, rebuilt, levels, faults
+
+By check:
 
 ==============  ==========  ===========================================================
 Check           Result      Figure
@@ -728,7 +736,24 @@ slack           OPEN        setup -4.697 ns at ss, hold -0.750 ns, removal -1.08
 clocks          OPEN        out_clk port skew 1.381 ns at ss
 routing         OPEN        3 of 25 rule items clean
 lvs             OPEN        3,201 shorts and 8,166 wire faults at the macros' edges
+drc             OPEN        3 of 27 rules clean; m1.2 10,111, m5.2 6,523, m2.2 6,076
+goals           PASS
+record          ERROR       ``runs/signoff.csv`` holds no figures yet
 ==============  ==========  ===========================================================
+
+The project's own checks after it:
+
+================  ======  =====================================================================
+Check             Result  Figure
+================  ======  =====================================================================
+scan_chains       PASS    8 of 8 chains shift 256 bits back after exactly their length
+reset_outputs     PASS    no control output unknown after reset, 4 packets on the final netlist
+targets           FAIL    99,670 cells in the final database; 46.1% starting utilization
+================  ======  =====================================================================
+
+The targets script measured on the sign-off SPEF 1.023 ns of skew over all 14,734 core
+registers at ss (6.99 ns mean insertion) and 1.780 ns over the 178 out_clk registers, where the
+tree had given 0.269 ns and 0.518 ns before routing.
 
 The timing misses gather in ``enc_out`` and its ports, under the congestion south of the
 palette's region, where the route detours the ``enc_tready`` net (813 fF, 6.1 ns of slew at
