@@ -82,7 +82,8 @@ First review
      - ``incompressible`` (short matches at every offset); match loop met at placement in runs
        P3, P4 (+0.176 ns), P13 (+0.440 ns) and P18 (+0.718 ns for the whole block); met after
        the tree in run C5 (+1.326 ns); on the dirty global route G4 the core's worst slack,
-       -0.328 ns, is not on the loop; timed on the routed layout by the sign-off run of R2
+       -0.328 ns, is not on the loop; met in the sign-off run on the dirty route R2, worst
+       window-read path +1.028 ns at ss (engine 2), an estimate on typical-only SRAM timing
    * - 11
      - ``pix_ready`` cannot follow a hash collision in the same cycle
      - medium
@@ -150,5 +151,5 @@ Second review
      - Duty cycle of 45% to 55% specified at the port; ``core_clk`` constrained with its falling
        edge at 7.333 ns
      - match loop timed against the 7.333 ns falling edge in the ``func`` mode, met at
-       placement in runs P4, P13 and P18 and after the tree in run C5; timed on the routed
-       layout by the sign-off run of R2
+       placement in runs P4, P13 and P18 and after the tree in run C5; met in the sign-off
+       run on the dirty route R2 (+1.028 ns at ss), an estimate on typical-only SRAM timing

@@ -702,7 +702,7 @@ Sign-off of the dirty pass
 
 ``make signoff`` ran on R2 with the dirty limits on make's command line: fill, GDS and the
 views at three corners, then ``signoff run`` in full in both modes at every corner, which took
-70 minutes with 6 cores, 42 of them in the DRC deck. Its last line:
+70 minutes with 6 cores, most of it in the DRC deck. Its last line:
 
 .. code-block:: text
 
@@ -755,7 +755,8 @@ The targets script measured on the sign-off SPEF 1.023 ns of skew over all 14,73
 registers at ss (6.99 ns mean insertion) and 1.780 ns over the 178 out_clk registers, where the
 tree had given 0.269 ns and 0.518 ns before routing.
 
-The timing misses gather in ``enc_out`` and its ports, under the congestion south of the
+The match loop met: the worst path from a window's read data was +1.028 ns at ss (engine 2),
+an estimate on typical-only SRAM timing. The timing misses gather in ``enc_out`` and its ports, under the congestion south of the
 palette's region, where the route detours the ``enc_tready`` net (813 fF, 6.1 ns of slew at
 ss) and the out_clk tree. The shorts and the macro-edge faults are the router's, left after
 three iterations.
