@@ -22,19 +22,19 @@ are listed in `signoff/pending`.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at ss 100C 1.60 V | 13.333 ns, WNS >= 0 | +0.718 ns at placement, +1.326 ns after the tree and repair; -0.328 ns at global route with 40,782 of overflow | 59ce999, P18, C5 and G4 |
-| Output clock, setup at ss | 16.0 ns, WNS >= 0 | +3.455 ns after the tree; -2.749 ns at global route | 59ce999, C5 and G4 |
-| Hold at ff -40C 1.95 V | >= 0 | +0.051 ns after the tree and hold repair; -0.583 ns at global route | 59ce999, C5 and G4 |
+| Core clock, setup at ss 100C 1.60 V | 13.333 ns, WNS >= 0 | +0.718 ns at placement, +1.326 ns after the tree and repair; -0.328 ns at global route with 40,782 of overflow; -0.567 ns in sign-off of the dirty route (formatter into the output FIFO) | 59ce999, P18, C5, G4 and R2 |
+| Output clock, setup at ss | 16.0 ns, WNS >= 0 | +3.455 ns after the tree; -2.749 ns at global route; -4.697 ns in sign-off of the dirty route (`enc_tready` into `enc_out`) | 59ce999, C5, G4 and R2 |
+| Hold at ff -40C 1.95 V | >= 0 | +0.051 ns after the tree and hold repair; -0.583 ns at global route; -0.325 ns in sign-off of the dirty route (in `enc_out`) | 59ce999, C5, G4 and R2 |
 | Engine rate (bytes per 1,000 offered cycles) | >= 1000 | 1000, resolution 1, measured from the ports | 59ce999, bench run `workload` |
 | Two rectangles compressing at once | yes | yes, 19 overlapping pairs | 59ce999, bench run `workload` |
-| Core clock skew at ss | port registers within 500 ps of the mean | 0.269 ns over all 14,734 registers, 6.52 ns mean insertion | 59ce999, C5 |
-| Output clock skew at ss | port registers within 500 ps of the mean | 0.518 ns over all 178 registers, 2.78 ns mean insertion | 59ce999, C5 |
+| Core clock skew at ss | port registers within 500 ps of the mean | 0.269 ns over all 14,734 registers, 6.52 ns mean insertion, after the tree; 1.023 ns on the dirty route's SPEF | 59ce999, C5 and R2 |
+| Output clock skew at ss | port registers within 500 ps of the mean | 0.518 ns over all 178 registers, 2.78 ns mean insertion, after the tree; port registers 1.381 ns from the mean in sign-off of the dirty route | 59ce999, C5 and R2 |
 | Global route | no overflow | 40,782 after 30 passes (open) | 59ce999, G4 |
 | Detailed route | no violations | 177,291 after three router iterations (open), every net routed | 59ce999, R2 |
 | Starting utilization | 46% | 46.1% (core 4,721.90 x 1,180.48 um) | 59ce999, P18 |
-| Placed cells | about 38,000 | 97,469 (92,371 synthesized, HASH_HEADS 32) | 59ce999, P18 |
-| Scan chains | 8 | 8 stitched, 1,863 and 1,864 registers | 59ce999, P18 |
-| Four-state outputs after reset | none unknown | none, on the placed netlist | 1cae842, `scripts/xcheck.py` |
+| Placed cells | about 38,000 | 97,469 placed, 99,670 routed (92,371 synthesized, HASH_HEADS 32) | 59ce999, P18 and R2 |
+| Scan chains | 8 | 8 stitched, 1,863 and 1,864 registers; all 8 shift on the routed netlist | 59ce999, P18 and R2 |
+| Four-state outputs after reset | none unknown | none, on the routed netlist | 59ce999, R2, `scripts/xcheck.py` |
 | Line and branch coverage | 90% | 99.6% of lines, 99.2% of branches | 59ce999, sign-off's coverage check |
 | Static IR drop | within 3% per rail | not measured yet | |
 | Correlation, estimated against extracted delay | 10% on 95% of nets over 100 um | not measured on a clean route | |
