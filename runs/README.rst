@@ -749,11 +749,18 @@ Check             Result  Figure
 scan_chains       PASS    8 of 8 chains shift 256 bits back after exactly their length
 reset_outputs     PASS    no control output unknown after reset, 4 packets on the final netlist
 targets           FAIL    99,670 cells in the final database; 46.1% starting utilization
+correlation_slack FAIL    213 of the 1,000 worst endpoints within 0.4 ns, median +0.694 ns
+correlation_rc    FAIL    9.5% of 16,996 nets within 10% of extracted wire delay at global route
 ================  ======  =====================================================================
 
 The targets script measured on the sign-off SPEF 1.023 ns of skew over all 14,734 core
 registers at ss (6.99 ns mean insertion) and 1.780 ns over the 178 out_clk registers, where the
-tree had given 0.269 ns and 0.518 ns before routing.
+tree had given 0.269 ns and 0.518 ns before routing. Both correlation figures compare
+estimates with a route that detours around 40,782 of overflow and leaves 177,291 violations,
+so they say more about the route than about the RC table, and no fit was made from them
+(``reports/r2_correlation_slack.txt``, ``reports/r2_correlation_rc.txt``). The global route
+reads more slack than sign-off on almost every endpoint. Not done in this pass: a clean route,
+the RC fit on it, antenna repair, and any ECO.
 
 The match loop met: the worst path from a window's read data was +1.028 ns at ss (engine 2),
 an estimate on typical-only SRAM timing. The timing misses gather in ``enc_out`` and its ports, under the congestion south of the

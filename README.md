@@ -36,9 +36,9 @@ are listed in `signoff/pending`.
 | Scan chains | 8 | 8 stitched, 1,863 and 1,864 registers; all 8 shift on the routed netlist | 59ce999, P18 and R2 |
 | Four-state outputs after reset | none unknown | none, on the routed netlist | 59ce999, R2, `scripts/xcheck.py` |
 | Line and branch coverage | 90% | 99.6% of lines, 99.2% of branches | 59ce999, sign-off's coverage check |
-| Static IR drop | within 3% per rail | not measured yet | |
-| Correlation, estimated against extracted delay | 10% on 95% of nets over 100 um | not measured on a clean route | |
-| Correlation, global-route against sign-off slack | 0.4 ns on the 1,000 worst endpoints | not measured on a clean route | |
+| Static IR drop | within 3% per rail | not measured: the check could not run on the split-port netlist of R2 | 59ce999, R2 |
+| Correlation, estimated against extracted delay | 10% on 95% of nets over 100 um | 9.5% of 16,996 nets at global route, on the dirty route (no fit) | 59ce999, R2 |
+| Correlation, global-route against sign-off slack | 0.4 ns on the 1,000 worst endpoints | 213 of 1,000, on the dirty route | 59ce999, G4 against R2 |
 
 ## Layout of the repository
 
