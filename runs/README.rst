@@ -743,15 +743,15 @@ record          ERROR       ``runs/signoff.csv`` holds no figures yet
 
 The project's own checks after it:
 
-================  ======  =====================================================================
-Check             Result  Figure
-================  ======  =====================================================================
-scan_chains       PASS    8 of 8 chains shift 256 bits back after exactly their length
-reset_outputs     PASS    no control output unknown after reset, 4 packets on the final netlist
-targets           FAIL    99,670 cells in the final database; 46.1% starting utilization
-correlation_slack FAIL    213 of the 1,000 worst endpoints within 0.4 ns, median +0.694 ns
-correlation_rc    FAIL    9.5% of 16,996 nets within 10% of extracted wire delay at global route
-================  ======  =====================================================================
+==================  ======  ===================================================================
+Check               Result  Figure
+==================  ======  ===================================================================
+scan_chains         PASS    8 of 8 chains shift 256 bits back after exactly their length
+reset_outputs       PASS    no control output unknown after reset, 4 packets on the final netlist
+targets             FAIL    99,670 cells in the final database; 46.1% starting utilization
+correlation_slack   FAIL    213 of the 1,000 worst endpoints within 0.4 ns, median +0.694 ns
+correlation_rc      FAIL    9.5% of 16,996 nets within 10% of extracted wire delay at global route
+==================  ======  ===================================================================
 
 The targets script measured on the sign-off SPEF 1.023 ns of skew over all 14,734 core
 registers at ss (6.99 ns mean insertion) and 1.780 ns over the 178 out_clk registers, where the
