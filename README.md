@@ -15,8 +15,11 @@ cells, 670,938 um2 of cells and 1,897,943 um2 of macros, and at 46% utilization 
 specification's limits. The palette is placed first in a region of its own under the hash
 table (run P18). The first full pass with that placement has its clock trees, but global
 routing does not close (40,782 of overflow, run G4), so the detailed route, GDS and sign-off run
-that follow are a dirty pass (run R2), whose results are in `runs/README.rst`. The open items
-are listed in `signoff/pending`.
+that follow are a dirty pass (run R2), whose results are in `runs/README.rst`. `make signoff`
+on R2 ended in SIGNOFF FAIL with 17 checks passed, and the scan shift simulation and the
+four-state reset check passed on its routed netlist. R2 ran the flow of 59ce999. Since then
+synthesis keeps the bus ports, which the sign-off bench needs, so a build of this commit reruns
+every stage. The open items are listed in `signoff/pending`.
 
 ## Targets
 
