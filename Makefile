@@ -7,6 +7,7 @@
 #
 #   make synth floorplan pdn scan place     each stage saves a database in $(BUILD_DIR)
 #   make cts groute                         clock tree with repair, then global route
+#   make trial-groute                       trial global route of the placed block, saves nothing
 #   make check-floorplan                    holds the placed block to the floorplan and scan plan
 #
 # A stage reruns when the checksum of its script, inputs and settings changes, never on file
@@ -89,7 +90,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: tech synth floorplan pdn scan place cts groute check-floorplan clean-flow FORCE
+.PHONY: tech synth floorplan pdn scan place cts groute trial-groute check-floorplan clean-flow FORCE
 
 tech: $(TECH_DIR)/dont_use.txt
 synth: $(BUILD_DIR)/synth.v
@@ -159,6 +160,15 @@ $(STAMP_DIR)/groute.sum: $(BUILD_DIR)/cts.odb FORCE
 $(BUILD_DIR)/groute.odb: $(STAMP_DIR)/groute.sum
 	$(call openroad,groute)
 	@cat $(REPORT_DIR)/groute_timing.txt
+
+# A trial global route of the placed database, to judge a placement change. It saves nothing.
+TRIAL_ROUTE_ITERATIONS ?= 15
+trial-groute: export TRIAL_ROUTE_ITERATIONS := $(TRIAL_ROUTE_ITERATIONS)
+trial-groute: $(BUILD_DIR)/placed.odb
+	$(call openroad,trial_groute)
+	@cat $(REPORT_DIR)/trial_groute.txt
+	python3 scripts/congestion_map.py $(REPORT_DIR)/trial_groute_congestion.rpt > $(REPORT_DIR)/trial_groute_map.txt
+	@head -n 1 $(REPORT_DIR)/trial_groute_map.txt
 
 check-floorplan: $(BUILD_DIR)/placed.odb
 	openroad -python -exit scripts/check_floorplan.py --settings flow/settings.mk --odb $< \
@@ -259,6 +269,8 @@ $(VIEW_DIR)/$(DESIGN).lef: $(STAMP_DIR)/views.sum
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 6
+# --record on make's command line renews runs/signoff.csv from the whole run
+SIGNOFF_ARGS ?=
 
 .PHONY: ci ci-function ci-flow model-tests cases
 
@@ -307,7 +319,7 @@ endef
 
 signoff: gds views
 	@rm -rf $(OWN_DIR); mkdir -p $(OWN_DIR)
-	$(call own_check,signoff,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT))
+	$(call own_check,signoff,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS))
 	$(call own_check,scan_chains,python3 scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/final.v \
 		--chains $(REPORT_DIR)/scan_chains.txt --work $(OWN_DIR)/scan_chains)
 	$(call own_check,reset_outputs,python3 scripts/xcheck.py $(BUILD_DIR)/final.v --out $(OWN_DIR)/reset_outputs)
