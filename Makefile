@@ -293,17 +293,18 @@ ci:
 # ---------------------------------------------------------------------------------------------
 # Sign-off
 #
-#   make signoff     the flow to GDS and the hand-off views, then the whole sign-off run in
-#                    every mode and corner and the project's own checks on the final layout
-#   make rc-fit      fits flow/rc_table.tcl to OpenRCX extraction of the routed block
+#   make -j 3 signoff   the flow to GDS and the hand-off views, then the whole sign-off run in
+#                       every mode and corner and the project's own checks on the final layout
+#   make rc-fit         fits flow/rc_table.tcl to OpenRCX extraction of the routed block
 #
-# Every check runs, whatever the one before it gave, and writes its verdict to
-# $(OWN_DIR)/verdicts.txt. The target fails when any of them fails. Misses are listed in
-# signoff/pending.
+# Every check runs, whatever another one gave, and writes its verdict to $(OWN_DIR). The checks
+# that need only the layout run beside the sign-off run under make -j, and the two that read its
+# results follow it. The target fails when any of them fails. Misses are listed in signoff/pending.
 # ---------------------------------------------------------------------------------------------
 
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 OWN_DIR := $(BUILD_DIR)/own
+OWN_CHECKS := signoff scan_chains reset_outputs targets correlation_slack correlation_rc
 # Threads of the own checks' OpenROAD sessions
 CHECK_THREADS ?= 8
 
@@ -311,27 +312,45 @@ CHECK_THREADS ?= 8
 define own_check
 	@echo "check $(1)"
 	@if $(2) > $(OWN_DIR)/$(1).out 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
-		echo "$$verdict $(1) ($(OWN_DIR)/$(1).out)" | tee -a $(OWN_DIR)/verdicts.txt; \
+		echo "$$verdict $(1) ($(OWN_DIR)/$(1).out)" | tee $(OWN_DIR)/$(1).verdict; \
 		tail -n 3 $(OWN_DIR)/$(1).out
 endef
 
-.PHONY: signoff rc-fit
+.PHONY: signoff rc-fit own-start $(addprefix own-,$(OWN_CHECKS))
 
-signoff: gds views
+own-start: gds views
 	@rm -rf $(OWN_DIR); mkdir -p $(OWN_DIR)
+
+own-signoff: own-start
 	$(call own_check,signoff,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS))
+
+own-scan_chains: own-start
 	$(call own_check,scan_chains,python3 scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/final.v \
 		--chains $(REPORT_DIR)/scan_chains.txt --work $(OWN_DIR)/scan_chains)
+
+own-reset_outputs: own-start
 	$(call own_check,reset_outputs,python3 scripts/xcheck.py $(BUILD_DIR)/final.v --out $(OWN_DIR)/reset_outputs)
+
+own-targets: own-signoff
 	$(call own_check,targets,env TARGETS_DATABASE=$(BUILD_DIR)/final.odb TARGETS_FLOORPLAN=$(BUILD_DIR)/floorplan.odb \
 		TARGETS_SIGNOFF=$(SIGNOFF_OUT) TARGETS_OUT=$(OWN_DIR)/targets.txt \
 		openroad -no_init -exit -threads $(CHECK_THREADS) scripts/targets.tcl)
+
+own-correlation_slack: own-signoff
 	$(call own_check,correlation_slack,python3 scripts/correlate_slack.py --stage groute \
 		--database $(BUILD_DIR)/groute.odb --signoff $(SIGNOFF_OUT) --routed $(BUILD_DIR)/final.odb \
 		--work $(OWN_DIR)/correlation_slack --threads $(CHECK_THREADS))
+
+own-correlation_rc: own-start
 	$(call own_check,correlation_rc,python3 scripts/fit_rc.py --rounds 0 --routed $(BUILD_DIR)/route.odb \
 		--table $(OWN_DIR)/rc_table.tcl --work $(OWN_DIR)/correlation_rc --threads $(CHECK_THREADS))
-	@echo "verdicts in $(OWN_DIR)/verdicts.txt"
+
+# A check that left no verdict counts as failed.
+signoff: $(addprefix own-,$(OWN_CHECKS))
+	@for check in $(OWN_CHECKS); do \
+		cat $(OWN_DIR)/$$check.verdict 2>/dev/null || echo "FAIL $$check (no verdict)"; \
+	done > $(OWN_DIR)/verdicts.txt
+	@cat $(OWN_DIR)/verdicts.txt
 	@! grep -q '^FAIL' $(OWN_DIR)/verdicts.txt
 
 # Writes flow/rc_table.tcl, a generated file that is committed with its generator.
