@@ -323,11 +323,42 @@ detailed route yet, so no DRC count or sign-off figure exists.
      - 177,291 after the third (25,039 markers in the database)
      - 1.267 placed, with 30,505 decap cells
      - 1,215 antenna nets
+   * - P20
+     - baf2601 (synthesis keeps the bus ports), placement as P18
+     - placement, trial global route (T20)
+     - 0.718
+     - 0.000
+     - 0.084
+     - 26,382
+     - n/a
+     - 0.918 placed
+     - 97,469 placed
+   * - P21
+     - as P20, with the 3,072 palette registers set out by script as a register file (a column
+       for each bit, a band of rows for each group)
+     - placement, trial global route (T21)
+     - 0.719
+     - 0.000
+     - 0.164
+     - 72,469
+     - n/a
+     - 0.917 placed
+     - 92,371 synthesized
+   * - P22
+     - as P20, with the palette's region 690 um tall at 0.45, down to the south edge
+     - placement, trial global route (T22)
+     - 0.684
+     - 0.000
+     - 0.166
+     - 50,161
+     - n/a
+     - 0.926 placed
+     - 92,371 synthesized
 
 Records: `match loop`_ (P1 to P3), `first clean placement`_ (P4), `clock tree and global
 route`_ (C1, G1), `routing congestion`_ (P5 to P12), `palette clocks`_ (P13, C2, C3, G2) and
 `grouped palette gates and the first dirty pass`_ (P14 to P16, C4, G3, R1) and `palette
-region`_ (P17 to P19, C5, G4, R2).
+region`_ (P17 to P19, C5, G4, R2), `palette placement trials`_ (P20 to P22).
 
 The figures of C1 and G1 come from an uncommitted copy of the stage scripts that were committed
 right after them, run on P4's database; ``reports/c1_g1_summary.txt`` holds the tool's lines.
@@ -795,3 +826,51 @@ Die                             4,743.66 x 1,202.24 um
 The figures are the synthesis and floorplan reports of the R2 pass
 (``reports/freeze_59ce999.txt``).
 
+
+Palette placement trials
+------------------------
+
+G4 named the palette's ``entry_color`` nets and its eight group clocks as the largest shares of
+overflow. Two placement changes were tried against the placement of the flow as it stands
+(P20, which is P18 again on the netlist with bus ports), each judged by ``make trial-groute``:
+15 congestion passes on the placed database, before the clock tree. The baseline T20 gives
+26,382, the figure of T18.
+
+P21 set out the palette's 3,072 registers by script before the palette's own placement, as a
+register file: one 25.1 um column for each of the 24 color bits, so that each bit's write data
+and read multiplexer stay in its column, and entry *e* in row (e + 0.5) x 182 / 128 of the
+region, so that each group of 16 entries and its gated clock keep to a band 62 um tall. The
+registers were fixed, and the placer put the multiplexer and the rest of the palette around
+them in the region as before. Timing at placement was unchanged, but the trial route was almost
+three times worse (``reports/t21_trial_groute.txt``):
+
+.. code-block:: text
+
+   Total          2392079        989314           41.36%            23 / 25 / 72469
+
+   overflow shared by net name, digits folded
+    185857  u_color_counter.u_palette.gen_bank\[#\].gen_group\[#\].gen_entry\[#\].entry_color\[#\]
+     10925  u_color_counter.u_palette.gen_bank\[#\].gen_group\[#\].group_clock
+
+The group clocks' share rose as well, so keeping each group in a band did not shorten its
+tree, and the registers' output nets got about 20 times longer. The likely cause is that the
+read multiplexer that synthesis builds does not combine neighbouring entries first, so that an
+order by name spreads each of its first-level gates over the region. The order would have to
+come from the multiplexer's netlist, which was not traced. The change was not kept.
+
+P22 kept the placer's own order and gave the palette more room: the region reaches down to the
+south core edge (690 um tall) at a density of 0.45, where P18 had 500 um at 0.55. The trial
+route ended at 50,161 (``reports/t22_trial_groute.txt``). The palette's own shares hardly
+moved (10,166 and 4,601), and the overflow grew south-east of the region, where the output FIFO
+and ``enc_out`` now sit beside window 2 (``enc_tdata`` 4,566, ``u_output_fifo.entry`` 3,192).
+
+The worst tiles of all three lie at x = 2,250 to 2,500 um and y = 300 to 500 um (1,103 of
+vertical overflow in T20, 6,984 in T21 and 1,134 in T22, in 250 x 100 um tiles). That is the
+palette's region where it meets the band between the windows' tops (470 um) and the top row of
+macros (709 um), which carries the traffic between the block's west and east halves. A palette
+clear of that band, with room for the output FIFO at the south edge, needs a floorplan change
+and was not tried.
+
+.. image:: placed_p21.png
+
+.. image:: placed_p22.png
