@@ -82,8 +82,9 @@ First review
      - ``incompressible`` (short matches at every offset); match loop met at placement in runs
        P3, P4 (+0.176 ns), P13 (+0.440 ns) and P18 (+0.718 ns for the whole block); met after
        the tree in run C5 (+1.326 ns); on the dirty global route G4 the core's worst slack,
-       -0.328 ns, is not on the loop; met in the sign-off run on the dirty route R2, worst
-       window-read path +1.028 ns at ss (engine 2), an estimate on typical-only SRAM timing
+       -0.328 ns, is not on the loop; met in the sign-off runs on the dirty routes R2 and R3
+       (the same layout), worst window-read path +1.028 ns at ss (engine 2), an estimate on
+       typical-only SRAM timing
    * - 11
      - ``pix_ready`` cannot follow a hash collision in the same cycle
      - medium
@@ -95,9 +96,9 @@ First review
      - medium
      - Windows 40 um above the south core edge
      - floorplan check in CI (window lift about 40 um, tops on the routing grid, runs P13 and
-       P16, P18); global route still overflows (runs G2 to G4), in G4 mostly in the palette's
+       P16, P18); global route still overflows (runs G2 to G5), in G4 and G5 mostly in the palette's
        region and over windows 1 and 2, while the channels under the windows carry the
-       lower-edge pins' nets; detailed route of the dirty pass in run R2
+       lower-edge pins' nets; detailed route of the dirty passes in runs R2 and R3
 
 Second review
 -------------
@@ -152,4 +153,5 @@ Second review
        edge at 7.333 ns
      - match loop timed against the 7.333 ns falling edge in the ``func`` mode, met at
        placement in runs P4, P13 and P18 and after the tree in run C5; met in the sign-off
-       run on the dirty route R2 (+1.028 ns at ss), an estimate on typical-only SRAM timing
+       runs on the dirty routes R2 and R3 (+1.028 ns at ss), an estimate on typical-only SRAM
+       timing

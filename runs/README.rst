@@ -354,11 +354,42 @@ detailed route yet, so no DRC count or sign-off figure exists.
      - n/a
      - 0.926 placed
      - 92,371 synthesized
+   * - C6
+     - P20's database
+     - clock tree and repair
+     - 1.326
+     - 0.000
+     - 0.051
+     - n/a
+     - n/a
+     - 0.969 placed
+     - 1,913 tree cells, 254 hold buffers, as C5
+   * - G5
+     - C6's database, 30 congestion passes (dirty pass)
+     - global route
+     - -0.328 (out_clk -2.749)
+     - -265.364
+     - -0.583
+     - 40,782
+     - n/a
+     - n/a
+     - n/a
+   * - R3
+     - G5's database, 3 router iterations, no antenna rounds (dirty pass), then ``make -j 3
+       signoff``
+     - detailed route, GDS, sign-off
+     - -4.697 in sign-off (out_clk), -0.567 (core_clk)
+     - see the record
+     - -0.750 (ss), -0.325 (ff)
+     - 40,782 at its start
+     - 177,291 after the third; KLayout 3 of 27 rules clean
+     - 0.910 in sign-off
+     - 1,215 antenna nets
 
 Records: `match loop`_ (P1 to P3), `first clean placement`_ (P4), `clock tree and global
 route`_ (C1, G1), `routing congestion`_ (P5 to P12), `palette clocks`_ (P13, C2, C3, G2) and
 `grouped palette gates and the first dirty pass`_ (P14 to P16, C4, G3, R1) and `palette
-region`_ (P17 to P19, C5, G4, R2), `palette placement trials`_ (P20 to P22).
+region`_ (P17 to P19, C5, G4, R2), `palette placement trials`_ (P20 to P22) and `second full pass`_ (P20, C6, G5, R3).
 
 The figures of C1 and G1 come from an uncommitted copy of the stage scripts that were committed
 right after them, run on P4's database; ``reports/c1_g1_summary.txt`` holds the tool's lines.
@@ -874,3 +905,48 @@ and was not tried.
 .. image:: placed_p21.png
 
 .. image:: placed_p22.png
+
+Second full pass
+----------------
+
+The pass of baf2601, the flow with bus ports kept through synthesis, started from an empty
+build folder on a new machine and ran to a verdict with the dirty limits on make's command
+line and ``make -j 3 signoff``. Every stage reproduced its run of 59ce999 figure for figure:
+P20 placed as P18 (+0.718 ns, 97,469 cells), C6 built the same tree as C5 (1,913 tree cells, 254
+hold buffers), G5 ended at the 40,782 of G4 with the same slacks, and R3's router counted
+272,232, 182,789 and 177,291 violations, as R2 did. Synthesis to global route took 65 minutes
+on 8 threads, the detailed-route stage 98 minutes on 14, and fill, GDS and the views at three
+corners 12. The sign-off run took 74 minutes on 6 cores, with the shift simulation, the
+four-state check and the RC correlation beside it.
+
+.. code-block:: text
+
+   SIGNOFF FAIL caledonia_enc (not signed off): 19 passed; failed: gatesim, power, ir, record;
+   open: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen,
+   rebuilt, levels, faults
+
+The four checks that failed did so only on their rows in ``signoff/pending``, under which
+nothing failed any more, and those rows are now removed:
+
+==============  ===================================================================================
+Check           Figure on R3
+==============  ===================================================================================
+gatesim         the bench's 10 runs pass on the synthesized and on the final netlist
+power           96.08 mW on the ``workload`` run at tt, 49.33 mW of it in the SRAMs (estimate)
+ir              0.044% on vccd1 and 0.040% on vssd1 (0.79 mV, at rectangle buffer 1), fed at the
+                43 met5 pin shapes of each rail, an estimate on the SRAMs' stated power
+record          24 figures written to ``runs/signoff.csv``
+structure       the lockup latch of chain 7 is listed and passes
+parasitics      passes, its pending row gone
+==============  ===================================================================================
+
+The open checks give R2's figures exactly, since the layout is the same: setup -4.697 ns at ss
+(``enc_tready`` into ``enc_out``), core_clk -0.567 ns (the formatter into ``fifo_write_data``),
+hold -0.750 ns at ss and -0.325 ns at ff in ``enc_out``, removal -1.089 ns, out_clk port skew
+1.381 ns, 16,073 pins over the slew limit, 1,215 antenna nets, 3,201 shorts in LVS and 3 of 27
+DRC rules clean. The routed netlist's own checks passed again: all 8 chains shift back 256 bits
+after exactly their length, and no control output is unknown after reset. The targets script
+failed on the placed cells (99,670) and measured the same skews on the sign-off SPEF (core_clk
+1.023 ns, out_clk 1.780 ns at ss). The RC correlation gave R2's figures (9.5% of 16,996 nets at
+global route). Not done in this pass: a route without overflow, antenna repair, the RC fit
+and any ECO.
