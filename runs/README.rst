@@ -947,6 +947,9 @@ hold -0.750 ns at ss and -0.325 ns at ff in ``enc_out``, removal -1.089 ns, out_
 DRC rules clean. The routed netlist's own checks passed again: all 8 chains shift back 256 bits
 after exactly their length, and no control output is unknown after reset. The targets script
 failed on the placed cells (99,670) and measured the same skews on the sign-off SPEF (core_clk
-1.023 ns, out_clk 1.780 ns at ss). The RC correlation gave R2's figures (9.5% of 16,996 nets at
-global route). Not done in this pass: a route without overflow, antenna repair, the RC fit
+1.023 ns, out_clk 1.780 ns at ss). Both correlations gave R2's figures: 9.5% of 16,996 nets within
+10% of extracted wire delay at global route (``reports/r3_correlation_rc.txt``), and 213 of
+the 1,000 worst endpoints within 0.4 ns of sign-off slack, with the palette's ``read_color``
+registers furthest off (``reports/r3_correlation_slack.txt``). The verdict lines of every
+check are in ``reports/r3_signoff.txt``. Not done in this pass: a route without overflow, antenna repair, the RC fit
 and any ECO.

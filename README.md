@@ -42,7 +42,7 @@ results are in `runs/README.rst`, and the open items in `signoff/pending`.
 | Line and branch coverage | 90% | 99.6% of lines, 99.2% of branches | baf2601, sign-off's coverage check in R3 |
 | Static IR drop | within 3% per rail | 0.044% on vccd1, 0.040% on vssd1 (0.79 mV) at 96.08 mW, fed at the block's met5 pins; an estimate on the SRAMs' stated power | baf2601, R3 |
 | Correlation, estimated against extracted delay | 10% on 95% of nets over 100 um | 9.5% of 16,996 nets at global route, on the dirty route (no fit) | baf2601, R3 |
-| Correlation, global-route against sign-off slack | 0.4 ns on the 1,000 worst endpoints | 213 of 1,000, on the dirty route | 59ce999, G4 against R2 |
+| Correlation, global-route against sign-off slack | 0.4 ns on the 1,000 worst endpoints | 213 of 1,000 (median +0.694 ns), on the dirty route | baf2601, G5 against R3 |
 
 ## Layout of the repository
 
