@@ -90,7 +90,8 @@ First review
      - medium
      - ``pix_ready`` from a flop with a two-word skid buffer ahead of the lookup
      - ``random``, ``backpressure`` (probe stalls with ``pix_valid`` held high); port timing at ss
-       met at placement in run P4
+       met at placement in run P4 and in the sign-off run on the dirty route R3 (``pix_ready``
+       output +6.172 ns, its register from ``pix_valid`` +4.002 ns)
    * - 12
      - The windows' lower-edge pins face the core edge with no room to route
      - medium
