@@ -4,8 +4,9 @@ Runs
 Every flow run that decided something. Timing is the flow's own, with scan flops, clock gates,
 5% OCV, 10% on the SRAMs and the specification's uncertainty, setup at ss_100C_1v60 and hold at
 ff_n40C_1v95, on ideal clocks at placement and propagated ones after the tree. SRAM timing rests
-on typical-only Liberty, so every slack through a macro is an estimate. No run has a finished
-detailed route yet, so no DRC count or sign-off figure exists.
+on typical-only Liberty, so every slack through a macro is an estimate. No run has a clean
+detailed route yet, so the DRC counts and sign-off figures of R2 and R3 are those of dirty
+routes.
 
 .. list-table::
    :header-rows: 1
