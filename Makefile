@@ -47,7 +47,7 @@ export RECT_BUFFER_ORIENT HASH_TABLE_ORIENT WEST_WINDOW_ORIENT EAST_WINDOW_ORIEN
 export SIGNAL_LAYERS CLOCK_LAYERS
 export PLACE_DENSITY GLOBAL_PLACEMENT_ARGS PALETTE_REGION_FILL PALETTE_DENSITY OUTPUT_REGION_FILL PLACE_SETUP_MARGIN
 export CTS_SETUP_MARGIN HOLD_MARGIN CLOCK_TRUNK_SPACING CORE_CLOCK_TAPS
-export ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS ROUTE_OVERFLOW_LIMIT GROUTE_SETUP_MARGIN
+export ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS ROUTE_OVERFLOW_LIMIT GROUTE_SETUP_MARGIN GROUTE_SLEW_MARGIN
 
 # A stage's output is removed when its script fails, so that make runs the stage again.
 .DELETE_ON_ERROR:
@@ -78,13 +78,13 @@ TECH_SETTINGS = $(SRAM_MACROS)
 SYNTH_SETTINGS = $(DESIGN_SOURCES) $(CLOCK_PERIOD_PS) $(KEEP_MODULES)
 FLOORPLAN_SETTINGS = $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL) $(NORTH_STRIP) \
 	$(WINDOW_LIFT) $(WINDOW_END_GAP) $(RECT_BUFFER_ORIENT) $(HASH_TABLE_ORIENT) $(WEST_WINDOW_ORIENT) \
-	$(EAST_WINDOW_ORIENT) $(PIXEL_PIN_SPAN) $(STREAM_PIN_SPAN) $(TAP_DISTANCE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)
+	$(EAST_WINDOW_ORIENT) $(PIXEL_PIN_SPAN) $(STREAM_PIN_SPAN) $(TAP_DISTANCE) $(SIGNAL_LAYERS)
 PDN_SETTINGS =
 SCAN_SETTINGS =
 PLACE_SETTINGS = $(PLACE_DENSITY) $(GLOBAL_PLACEMENT_ARGS) $(PALETTE_REGION_FILL) $(PALETTE_DENSITY) $(OUTPUT_REGION_FILL) $(PLACE_SETUP_MARGIN)
 CTS_SETTINGS = $(CTS_SETUP_MARGIN) $(HOLD_MARGIN) $(CLOCK_TRUNK_SPACING) $(CORE_CLOCK_TAPS)
 GROUTE_SETTINGS = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_CONGESTION_ITERATIONS) \
-	$(ROUTE_OVERFLOW_LIMIT) $(GROUTE_SETUP_MARGIN) $(HOLD_MARGIN)
+	$(ROUTE_OVERFLOW_LIMIT) $(GROUTE_SETUP_MARGIN) $(GROUTE_SLEW_MARGIN) $(HOLD_MARGIN)
 
 # The stamp holds a checksum of the stage's inputs and settings, and is rewritten only when
 # that changes. Its date then tells make whether the stage must run.
@@ -188,6 +188,7 @@ clean-flow:
 # Back end: detailed route to the hand-off views
 #
 #   make droute                             decap, detailed route and antenna repair
+#   make eco                                repair on sign-off's extraction, incremental route
 #   make finish                             filler, final checks, final database, DEF, netlist
 #   make gds                                stream-out with the kit's cell and SRAM layouts
 #   make views                              GDS, abstract LEF, netlists, SPEF by corner, and Liberty
@@ -203,28 +204,33 @@ VIEW_MODES := func shift
 EXTRACTION_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 CUT_RESISTANCE_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 
-export DECAP_CELLS DECAP_TARGET ROUTE_ITERATIONS ANTENNA_ROUNDS ROUTE_DRC_LIMIT ANTENNA_NET_LIMIT FILL_CELLS VIEW_DIR VIEW_CORNERS RCX_RULES CELL_LIB_DIR
+export ECO_SETUP_MARGIN SLOW_CORNER FAST_CORNER DECAP_CELLS DECAP_TARGET ROUTE_ITERATIONS ANTENNA_ROUNDS ROUTE_DRC_LIMIT ANTENNA_NET_LIMIT FILL_CELLS VIEW_DIR VIEW_CORNERS RCX_RULES CELL_LIB_DIR
 export VIEW_MODES EXTRACTION_RULES_DIR CUT_RESISTANCE_LEF
 
 # stage inputs
 DROUTE_INPUTS := $(FLOW_DIR)/droute.tcl $(BUILD_DIR)/groute.odb $(BUILD_DIR)/groute.guide $(OPENROAD_COMMON)
-FINISH_INPUTS := $(FLOW_DIR)/finish.tcl $(BUILD_DIR)/route.odb $(OPENROAD_COMMON)
+ECO_INPUTS := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/timing_summary.tcl $(BUILD_DIR)/route.odb $(OPENROAD_COMMON) \
+	$(foreach rules,max min,$(EXTRACTION_RULES_DIR)/rules.openrcx.sky130A.$(rules).calibre) $(CUT_RESISTANCE_LEF)
+FINISH_INPUTS := $(FLOW_DIR)/finish.tcl $(BUILD_DIR)/eco.odb $(OPENROAD_COMMON)
 GDS_INPUTS := $(FLOW_DIR)/gds.py $(BUILD_DIR)/final.def $(KLAYOUT_TECH) $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS) \
 	$(CELL_GDS) $(SRAM_GDS)
-VIEWS_INPUTS := $(FLOW_DIR)/views.tcl $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds \
+VIEWS_INPUTS := $(FLOW_DIR)/views.tcl $(FLOW_DIR)/common.tcl $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds \
 	$(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) /opt/signoff/sdc.tcl $(SRAM_LIBS) $(VIEW_LIBS) \
 	$(foreach rules,max nom min,$(EXTRACTION_RULES_DIR)/rules.openrcx.sky130A.$(rules).calibre) $(CUT_RESISTANCE_LEF)
 
 # stage settings
 DROUTE_SETTINGS = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(DECAP_CELLS) $(DECAP_TARGET) $(ROUTE_ITERATIONS) \
 	$(ANTENNA_ROUNDS) $(ROUTE_THREADS) $(ROUTE_DRC_LIMIT) $(ANTENNA_NET_LIMIT)
+ECO_SETTINGS = $(SLOW_CORNER) $(FAST_CORNER) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_ITERATIONS) \
+	$(ANTENNA_ROUNDS) $(ROUTE_THREADS) $(ROUTE_DRC_LIMIT) $(ANTENNA_NET_LIMIT)
 FINISH_SETTINGS = $(FILL_CELLS) $(ANTENNA_NET_LIMIT)
 GDS_SETTINGS =
 VIEWS_SETTINGS = $(VIEW_CORNERS) $(VIEW_MODES)
 
-.PHONY: droute finish gds views check-views
+.PHONY: droute eco finish gds views check-views
 
 droute: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 views: $(VIEW_DIR)/$(DESIGN).lef
@@ -239,7 +245,21 @@ $(BUILD_DIR)/route.odb: $(STAMP_DIR)/droute.sum
 	$(call openroad,droute)
 	@cat $(REPORT_DIR)/route.txt
 
-$(STAMP_DIR)/finish.sum: $(BUILD_DIR)/route.odb FORCE
+$(STAMP_DIR)/eco.sum: $(BUILD_DIR)/route.odb FORCE
+	$(call stamp,$(ECO_INPUTS),$(ECO_SETTINGS))
+
+# Each corner is extracted in a session of its own, as sign-off extracts, before the repair.
+$(BUILD_DIR)/eco.odb: private THREADS = $(ROUTE_THREADS)
+$(BUILD_DIR)/eco.odb: $(STAMP_DIR)/eco.sum
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@for corner in $(SLOW_CORNER) $(FAST_CORNER); do \
+		ECO_EXTRACT_CORNER=$$corner openroad -no_init -exit -threads $(THREADS) -log $(LOG_DIR)/eco_$$corner.log \
+			$(FLOW_DIR)/eco.tcl > $(LOG_DIR)/eco_$$corner.out 2>&1 || { tail -n 20 $(LOG_DIR)/eco_$$corner.log; exit 1; }; \
+	done
+	$(call openroad,eco)
+	@cat $(REPORT_DIR)/eco.txt
+
+$(STAMP_DIR)/finish.sum: $(BUILD_DIR)/eco.odb FORCE
 	$(call stamp,$(FINISH_INPUTS),$(FINISH_SETTINGS))
 
 $(BUILD_DIR)/final.odb: $(STAMP_DIR)/finish.sum

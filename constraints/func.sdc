@@ -69,11 +69,14 @@ set_false_path -hold -from [get_clocks out_clk] -to [get_clocks core_clk]
 
 # scan ports
 # In functional operation the level above holds scan_in static and ignores scan_out. They get
-# the pixel stream's budget against core_clk, so that the wires between the west edge and the
-# ends of each chain are still timed and buffered.
-set scan_inputs [get_ports {scan_in*}]
+# the pixel stream's budget, so that the wires between the west edge and the ends of each chain
+# are still timed and buffered. Each input counts from the clock of its chain's first register:
+# chain 7 starts on the out_clk registers and the other chains on core_clk ones.
+set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set scan_outputs [get_ports {scan_out*}]
 set_input_delay {*}$core_outside -max 5.3 $scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $scan_inputs
+set_input_delay {*}$out_outside -max 5.3 [get_ports {scan_in[7]}]
+set_input_delay {*}$out_outside -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$core_outside -max 5.3 $scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $scan_outputs

@@ -468,9 +468,8 @@ shift   ff_n40C_1v95    +31.815 at ``scan_out[6]``  +0.101 at ``enc_tdata[42]``
 ======  ==============  ==========================  ==========================
 
 The check fails at ss on ``enc_tready``, the port that also misses in the block's own sign-off.
-In the ``func`` mode the SDC's exceptions between the clocks leave the hold of ``scan_in[7]``
-untimed, because chain 7 starts on an ``out_clk`` register while the functional budget of the
-scan ports is against ``core_clk``.
+In the ``func`` mode ``scan_in[7]`` is timed against ``out_clk``, because chain 7 starts on an
+``out_clk`` register, and the other scan inputs against ``core_clk``.
 
 The black box differs from the block's own flat timing in sign-off. On ``pix_ready``,
 ``enc_tvalid`` and ``enc_tdata[42]`` it reads 0.10 to 0.45 ns less setup slack and up to 0.27 ns

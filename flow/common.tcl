@@ -38,3 +38,27 @@ proc open_design {input} {
 proc save_design {name} {
     write_db $::env(STAGE_DIR)/$name.odb
 }
+
+# OpenRCX extraction as sign-off extracts: the kit's rules for the corner (max at ss, nom at tt,
+# min at ff) and the cut resistances of the kit's nominal technology LEF at every corner
+proc extract_signoff_parasitics {corner spef} {
+    switch -glob $corner {
+        ss_* { set rules max }
+        tt_* { set rules nom }
+        ff_* { set rules min }
+        default { utl::error FLW 7 "no extraction rules for corner $corner" }
+    }
+    set kit [odb::dbDatabase_create]
+    odb::read_lef $kit $::env(CUT_RESISTANCE_LEF)
+    foreach layer [[$kit getTech] getLayers] {
+        if {[$layer getType] ne "CUT" || [$layer getResistance] <= 0} continue
+        set cut [[ord::get_db_tech] findLayer [$layer getName]]
+        if {$cut eq "NULL"} {
+            utl::error FLW 8 "cut layer [$layer getName] of $::env(CUT_RESISTANCE_LEF) is not in the design's technology"
+        }
+        $cut setResistance [$layer getResistance]
+    }
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $::env(EXTRACTION_RULES_DIR)/rules.openrcx.sky130A.$rules.calibre
+    write_spef $spef
+}

@@ -1,7 +1,7 @@
 # Finish: filler, final checks, final database, DEF and netlist
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-open_design $::env(STAGE_DIR)/route.odb
+open_design $::env(STAGE_DIR)/eco.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $::env(REPORT_DIR)

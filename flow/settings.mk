@@ -36,10 +36,12 @@ SIGNAL_LAYERS = met1-met5
 CLOCK_LAYERS = met3-met5
 
 # placement
-# Routability mode did not converge on the RTL of d10c7c1 (overflow held at 0.36 after 21,000
-# Nesterov iterations), so placement runs in plain mode at the density of run P8.
+# Routability mode did not converge while the palette sat in the middle band (overflow held at
+# 0.36 after 21,000 Nesterov iterations on the RTL of d10c7c1). With the palette in its corner it
+# does, and it spreads the thin hot spots that plain mode left above the enc_* pins and beside
+# window 1: trial T32 left 13 of overflow where T31 left 101.
 PLACE_DENSITY = 0.45
-GLOBAL_PLACEMENT_ARGS =
+GLOBAL_PLACEMENT_ARGS = -routability_driven
 # The palette is placed first, in a region in the north-west corner that its 143,000 um2 of
 # cells fill to 48%, and at its own density.
 PALETTE_REGION_FILL = 0.34
@@ -66,6 +68,9 @@ ROUTE_CONGESTION_ITERATIONS = 30
 ROUTE_OVERFLOW_LIMIT = 0
 # Setup slack that repair on the global route must leave, from the stage margins of the plan
 GROUTE_SETUP_MARGIN = 0.40
+# Slew and capacitance margin (%) of the repair on the global route, for the detours that
+# detailed routing adds
+GROUTE_SLEW_MARGIN = 20
 
 # detailed route
 # Each decap cell with its gate-oxide capacitance in pF, from the W and L in the kit's netlist
@@ -83,6 +88,10 @@ ROUTE_THREADS = 8
 # 0 here and are raised only on the command line.
 ROUTE_DRC_LIMIT = 0
 ANTENNA_NET_LIMIT = 0
+
+# ECO on the routed block
+# Setup slack that the repair on sign-off's parasitics must leave
+ECO_SETUP_MARGIN = 0.05
 
 # finish
 FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1

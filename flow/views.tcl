@@ -4,6 +4,7 @@ set mode $::env(VIEW_MODE)
 set design $::env(DESIGN)
 set views $::env(VIEW_DIR)
 set name ${design}_${mode}_$corner
+source $::env(FLOW_DIR)/common.tcl
 set first_mode [expr {$mode eq [lindex $::env(VIEW_MODES) 0]}]
 set first_corner [expr {$corner eq [lindex $::env(VIEW_CORNERS) 0]}]
 
@@ -20,27 +21,7 @@ set block [ord::get_db_block]
 # resistances of the kit's nominal technology LEF at every corner, so both give the same SPEF.
 set spef $views/${design}_$corner.spef
 if {$first_mode} {
-    switch -glob $corner {
-        ss_* { set rules max }
-        tt_* { set rules nom }
-        ff_* { set rules min }
-        default { utl::error FLW 7 "no extraction rules for corner $corner" }
-    }
-    set kit [odb::dbDatabase_create]
-    odb::read_lef $kit $::env(CUT_RESISTANCE_LEF)
-    foreach layer [[$kit getTech] getLayers] {
-        if {[$layer getType] ne "CUT" || [$layer getResistance] <= 0} continue
-        set cut [[ord::get_db_tech] findLayer [$layer getName]]
-        if {$cut eq "NULL"} {
-            utl::error FLW 8 "cut layer [$layer getName] of $::env(CUT_RESISTANCE_LEF) is not in the design's technology"
-        }
-        $cut setResistance [$layer getResistance]
-        puts "cut [$layer getName]: [$layer getResistance] ohm"
-    }
-
-    define_process_corner -ext_model_index 0 $corner
-    extract_parasitics -ext_model_file $::env(EXTRACTION_RULES_DIR)/rules.openrcx.sky130A.$rules.calibre
-    write_spef $spef
+    extract_signoff_parasitics $corner $spef
 }
 
 set wired 0
