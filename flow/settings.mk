@@ -43,9 +43,11 @@ CLOCK_LAYERS = met3-met5
 PLACE_DENSITY = 0.45
 GLOBAL_PLACEMENT_ARGS = -routability_driven
 # The palette is placed first, in a region in the north-west corner that its 143,000 um2 of
-# cells fill to 48%, and at its own density.
+# synthesized cells fill to 34%, and at its own density. At a density of 0.50 the palette's
+# cluster held most of the overflow left on the global route of C8 (run G11), so it spreads
+# over most of its region at 0.40.
 PALETTE_REGION_FILL = 0.34
-PALETTE_DENSITY = 0.50
+PALETTE_DENSITY = 0.40
 # The out_clk registers fill their region beside the enc_* pins to this share.
 OUTPUT_REGION_FILL = 0.30
 # Setup slack that placement must leave, from the stage margins of the plan
