@@ -37,7 +37,8 @@ set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site unithd -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $::env(PLATFORM_DIR)/make_tracks.tcl
-set_routing_layers -signal $::env(SIGNAL_LAYERS)
+# The layer ranges are kept in the database, where the floorplan check reads them.
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 file mkdir $::env(REPORT_DIR)
 set figures [open $::env(REPORT_DIR)/floorplan.txt w]
