@@ -55,13 +55,20 @@ estimate_parasitics -global_routing
 # placement's estimate (11,797 misses in run G7 without this step). Setup is then repaired to
 # the global route's stage margin, and hold at both corners. The nets that repair and
 # legalization touched are routed again.
-repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN) -cap_margin $::env(GROUTE_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
-global_route -start_incremental
-detailed_placement
-global_connect
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/groute_congestion_repair.rpt
+# Every repaired net is routed again at once, and with overflow left each of those routes runs
+# the congestion passes: repair_design had not finished its first round after 20 minutes in
+# run G11. A route with overflow fails the stage anyway, so it is reported unrepaired.
+if {$overflow == 0} {
+    repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN) -cap_margin $::env(GROUTE_SLEW_MARGIN)
+    repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN) -repair_tns 100
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+    global_route -start_incremental
+    detailed_placement
+    global_connect
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/groute_congestion_repair.rpt
+} else {
+    puts "repair skipped: global route ends with an overflow of $overflow"
+}
 estimate_parasitics -global_routing
 
 # antennas
