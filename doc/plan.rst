@@ -128,8 +128,11 @@ The structure does not yet hold on the global route. In run G7 ``core_clk`` reac
 registers in 9.00 to 11.98 ns, because the router took the trunk nets round the congestion of
 the band. The guides of ``clknet_trunk_3``, which joins the middle of the core to the next two
 trunk buffers 590 um either side, cover 2.5 mm of the band and the full height of the core.
-Until the trunks are routed ahead of the signal nets, or kept off the congested layers, the
-skew after the tree says little about the skew after routing.
+The trunks were drawn straight after the router's first passes and took the detours only in
+its congestion passes (run G9), which move them off the band's met3 where the overflow lies.
+The detours therefore go with the overflow. Keeping every net above the leaves on met4 and met5
+does not serve, because met5 cannot carry the whole tree (run G12). Until a global route
+closes without overflow, the skew after the tree says little about the skew after routing.
 
 Data flow and units
 -------------------
@@ -731,7 +734,8 @@ it was more optimistic than global route on the 1,000 worst endpoints of the tri
 measured with the trial fit and rounded up to 50 ps. The tails are left to the correlation
 check, because no margin of a few hundred picoseconds covers a detour. Each stage passes its
 margin to ``repair_timing`` as its setup margin (placement, clock tree and global route), and
-its timing summary reads the slack against it. The margins are derived again from the first
+its timing summary reads the slack against it. Global route also repairs slew and capacitance
+with 20% margin before setup and hold, for the detours that detailed routing adds. The margins are derived again from the first
 clean route.
 
 ============  ============  ===================================================================
@@ -743,7 +747,15 @@ Clock tree    1.15 ns       placement-style wires on the real tree, 0.73 ns more
                             than global route at the median
 Placement     1.60 ns       ideal clocks and Steiner wires, 1.18 ns more optimistic than
                             global route at the median
+ECO           0.05 ns       sign-off's own extraction at ss and ff, so only the wires of the
+                            nets that the ECO routes again are new
 ============  ============  ===================================================================
+
+The ECO stage works on the detailed route. It extracts the block at ss and ff as sign-off does,
+one corner in each session, repairs slew, capacitance, setup and hold on those parasitics, and
+legalizes only the new and resized cells with every other cell locked. The nets on a new,
+resized or moved cell lose their wires and are routed again, with antenna repair, and the rest
+of the route stays as it was.
 
 Figures outside sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -756,8 +768,8 @@ Figure                    Measured as                                 Target
 ========================  ==========================================  ==========================
 Starting utilization      cells and macros over the core in the       46%, to the nearest
                           floorplan database, before taps             percent
-Placed cells              standard cells without fill, decap and      within 10% of 38,000, and
-                          taps                                        at most 76,000
+Placed cells              standard cells without fill, decap and      within 10% of 95,000, the
+                          taps                                        limits' ``cells`` figure
 Final utilization         cells, taps and macros over the core        none, a figure
 Skew, insertion delay     both clocks at ss and ff, each register at  none, figures
                           the middle of its early and late arrival,
