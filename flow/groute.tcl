@@ -55,11 +55,16 @@ estimate_parasitics -global_routing
 # placement's estimate (11,797 misses in run G7 without this step). Setup is then repaired to
 # the global route's stage margin, and hold at both corners. The nets that repair and
 # legalization touched are routed again.
-# Every repaired net is routed again at once, and with overflow left each of those routes runs
-# the congestion passes: repair_design had not finished its first round after 20 minutes in
-# run G11. A route with overflow fails the stage anyway, so it is reported unrepaired.
+# On the routed guides every net that repair_design changes is routed again at once, and each
+# such route swept the whole routing grid: the first round over 103,839 nets had not ended after
+# 11 minutes in run G13. Slew and capacitance are therefore repaired on the placement's wire
+# estimate, with the margin standing for the routes' extra length, and setup and hold, which
+# touch few nets, on the routed guides. A route with overflow fails the stage anyway, so it is
+# reported unrepaired.
 if {$overflow == 0} {
+    estimate_parasitics -placement
     repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN) -cap_margin $::env(GROUTE_SLEW_MARGIN)
+    estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN) -repair_tns 100
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
     global_route -start_incremental
