@@ -7,7 +7,7 @@ filtered data on four deflate engines with fixed Huffman codes, and sends each r
 packet on a 64-bit AXI4-Stream at 62.5 MHz. It is one flat sky130hd level with seven SRAM
 macros, built with our own Yosys and OpenROAD flow.
 
-![Placed layout, run P32](runs/placed_t32.png)
+![Placed layout, run P34](runs/placed_p34.png)
 
 The block is not signed off, and no release has been made. The figures below come from
 several flows. The last full pass to a sign-off verdict, R3, ran the flow of baf2601 and ended
@@ -15,32 +15,31 @@ in SIGNOFF FAIL with 19 checks passed, on a dirty route from a global route that
 (40,782 of overflow). Since then the palette has moved to the north-west corner with a read by
 groups, the floorplan's north strip and window lift and the power grid have been sized from
 their arithmetic, the clock trees are built from own trunks, and placement runs in routability
-mode. With that placement (P32) and its tree (C8) the global route ends with 430 of overflow,
-nearly all of it in the palette's corner (G11); the flow of c20edc6 spreads the palette over
-its region, and its global route is not yet recorded here. Global route and everything after it
-are still open: the detailed route, the ECO stage, antenna repair, DRC, LVS, timing on
-extracted parasitics and the two correlation figures. `runs/README.rst` holds the runs, and
+mode. With that placement (P32) and its tree (C8) the global route ended with 430 of overflow,
+nearly all of it in the palette's corner (G11). The flow of 609e059 spreads the palette over
+its region, and its global route with the clock tree ends without overflow (G13), so detailed
+routing is the next step. The repair on that route and everything after it are still open: the
+detailed route, the ECO stage, antenna repair, DRC, LVS, timing on extracted parasitics and the two correlation figures. `runs/README.rst` holds the runs, and
 `signoff/pending` the open items.
 
 ## Targets
 
-Figures name their commit and run (`runs/README.rst`). R3 is the flow of baf2601; P31 and C7
-are the flow of fb20196; P32 and C8 are the flow of 878e0c8 with routability-driven placement
-(as in 055ef2f), and G11 is C8 routed by the global-route stage of 055ef2f. No detailed route
-or sign-off of these flows is recorded yet.
+Figures name their commit and run (`runs/README.rst`). R3 is the flow of baf2601; P34, C9 and
+G13 are the flow of 609e059; G11 is the global route of the previous placement (878e0c8 placed in
+routability mode, tree C8). No detailed route or sign-off of these flows is recorded yet.
 
 | Target | Statement of work | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at ss 100C 1.60 V | 13.333 ns, WNS >= 0 | +1.451 ns at placement, +1.763 ns after the tree and repair; in sign-off of R3's dirty route -0.567 ns | 878e0c8 P32, C8; baf2601 R3 |
-| Output clock, setup at ss | 16.0 ns, WNS >= 0 | +4.066 ns after the tree; in sign-off of R3's dirty route -4.697 ns (`enc_tready` into `enc_out`, driven from the pin, now buffered there) | 878e0c8 C8; baf2601 R3 |
-| Hold at ff -40C 1.95 V | >= 0 | +0.050 ns after the tree and hold repair at both corners; removal +0.326 ns at ff; in sign-off of R3 -0.325 ns | 878e0c8 C8; baf2601 R3 |
+| Core clock, setup at ss 100C 1.60 V | 13.333 ns, WNS >= 0 | +1.368 ns at placement, +1.672 ns after the tree and repair; in sign-off of R3's dirty route -0.567 ns | 609e059 P34, C9; baf2601 R3 |
+| Output clock, setup at ss | 16.0 ns, WNS >= 0 | +4.355 ns at placement, +4.057 ns after the tree; in sign-off of R3's dirty route -4.697 ns (`enc_tready` into `enc_out`, driven from the pin, now buffered there) | 609e059 P34, C9; baf2601 R3 |
+| Hold at ff -40C 1.95 V | >= 0 | +0.050 ns after the tree and hold repair at both corners; removal +0.329 ns at ff; in sign-off of R3 -0.325 ns | 609e059 C9; baf2601 R3 |
 | Engine rate (bytes per 1,000 offered cycles) | >= 1000 | 1000, resolution 1, measured from the ports | 9a2e650, bench run `workload` in the function checks; baf2601 R3 |
 | Two rectangles compressing at once | yes | yes, 19 overlapping pairs | 9a2e650, bench run `workload` |
-| Core clock skew at ss | port registers within 500 ps of the mean | 0.222 ns over all 14,922 registers, 6.97 ns mean insertion, after the tree; on a global route with overflow the trunk nets detour (G9: 1.5 ns later at one register), open until a route closes | 878e0c8 C8; c55631f G9 |
-| Output clock skew at ss | port registers within 500 ps of the mean | 0.178 ns over all 178 registers, 2.93 ns mean insertion, after the tree (R3's dirty route: 1.381 ns) | 878e0c8 C8; baf2601 R3 |
-| Global route | no overflow | 430 after 30 passes with the clock tree (G11, open, in the palette's corner); 13 after 15 passes on the placed block (trial T32), against 986 with the tree on the previous placement (G7) and 40,782 in R3's flow (G5) | 878e0c8 with 055ef2f's stage, G11; 878e0c8 T32; c55631f G7; baf2601 G5 |
+| Core clock skew at ss | port registers within 500 ps of the mean | 0.211 ns over all 14,922 registers, 6.90 ns mean insertion, after the tree; on a global route with overflow the trunk nets detour (G9: 1.5 ns later at one register), open until a route closes | 609e059 C9; c55631f G9 |
+| Output clock skew at ss | port registers within 500 ps of the mean | 0.185 ns over all 178 registers, 2.92 ns mean insertion, after the tree (R3's dirty route: 1.381 ns) | 609e059 C9; baf2601 R3 |
+| Global route | no overflow | 0 after 18 of 30 passes with the clock tree (G13; its repair step did not finish); 0 on the placed block (trial T34); 430 on the previous placement (G11), 986 before routability placement (G7) and 40,782 in R3's flow (G5) | 609e059 G13, T34; 878e0c8 G11; c55631f G7; baf2601 G5 |
 | Detailed route | no violations | open on fb20196; R3: 177,291 after three router iterations on a dirty global route | baf2601 R3 |
-| Starting utilization | 46% | 46.2% on the frozen core of 4,721.90 x 1,180.48 um (die 4,743.66 x 1,202.24 um) | fb20196 P31 |
+| Starting utilization | 46% | 46.2% on the frozen core of 4,721.90 x 1,180.48 um (die 4,743.66 x 1,202.24 um) | 609e059 P34 |
 | Placed cells | about 38,000 (statement of work); about 95,000, within 10%, in the corrected plan and the specification's limits | 98,149 placed (93,123 synthesized, HASH_HEADS 32); R3 99,670 routed | fb20196 P31; baf2601 R3 |
 | Scan chains | 8 | 8 stitched, 1,887 and 1,888 registers; all 8 shift on R3's routed netlist | fb20196 P31; baf2601 R3 |
 | Four-state outputs after reset | none unknown | none, on R3's routed netlist | baf2601 R3, `scripts/xcheck.py` |
