@@ -360,7 +360,9 @@ counter, and the read's bank, index and color to the formatter), so it is now pl
 its own, in the north-west corner between the west core edge and rectangle buffer 0, from the
 north core edge down. The region is as wide as the corner allows, leaving half a macro channel
 beside the buffer's port-0 pins, and as tall as the palette's area needs at a fill of 34%
-(1,138 x 384 um), where it is placed at a density of 0.50. The corner carries no through-traffic: engine 0 and feeder 0 lie below it,
+(1,138 x 384 um), where it is placed at a density of 0.40, so that it spreads over most of
+the region. At 0.50 its cluster held nearly all of the overflow left on the global route (run
+G11). The corner carries no through-traffic: engine 0 and feeder 0 lie below it,
 and the north strip's input logic lies east of the buffer. Every port net is driven from a
 register at one end, and the read's color leaves from a register, so the 2 mm to the formatter
 take one clock cycle.
@@ -371,7 +373,10 @@ synchronizers and ``enc_out``) are placed in the same first pass in a region bes
 that ``out_clk`` reaches one cluster and the output paths stay short. The FIFO's 1,168 entries
 are left out of it. Held in a region with them, their read multiplexer could not spread, and
 global placement grew the whole block's wire length by 40% (run P24). The rest of the block is
-then placed around both regions at the usual density. Global placement counts every blockage
+then placed around both regions at the usual density of 0.45, in routability mode, which
+inflates cells only where its own congestion estimate is high. That took the thin overflow
+above the ``enc_*`` pins and beside window 1 away (trial routes T31 and T32), where a lower
+density for the whole block lengthened every net and left more (T33). Global placement counts every blockage
 against a region's space, so the channel blockages are lifted while the palette is placed. Each macro's top
 edge lies 0.8 um above a boundary of the 6.9 um global-routing cells, which leaves the cells
 along its upper pins their full capacity.
