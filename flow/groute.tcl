@@ -30,18 +30,20 @@ puts "$released nets go back to the default rule"
 # route
 # Congestion is allowed so that the database and the congestion report are written for the
 # overflow to be studied. The stage still fails at the end when overflow remains.
-tee -variable route_log [list global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
-    -allow_congestion -verbose -congestion_report_file $reports/groute_congestion.rpt]
-
-# usage and overflow
-set lines [split $route_log \n]
-set first [lsearch -regexp $lines {Final congestion report}]
-set last [lsearch -start [expr {max($first, 0)}] -regexp $lines {^Total}]
-if {$first < 0 || $last < 0} {
-    error "global_route printed no congestion table"
+proc route_and_measure {} {
+    file delete -force $::reports/groute_congestion.rpt
+    tee -variable route_log [list global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
+        -allow_congestion -verbose -congestion_report_file $::reports/groute_congestion.rpt]
+    set lines [split $route_log \n]
+    set first [lsearch -regexp $lines {Final congestion report}]
+    set last [lsearch -start [expr {max($first, 0)}] -regexp $lines {^Total}]
+    if {$first < 0 || $last < 0} {
+        error "global_route printed no congestion table"
+    }
+    set ::congestion [join [lrange $lines [expr {$first + 1}] $last] \n]
+    set ::overflow [lindex [regexp -all -inline {\S+} [lindex $lines $last]] end]
 }
-set congestion [join [lrange $lines [expr {$first + 1}] $last] \n]
-set overflow [lindex [regexp -all -inline {\S+} [lindex $lines $last]] end]
+route_and_measure
 
 # timing on the global route
 # The SDC is read again so that the port budgets count from the routed clock arrival.
@@ -53,8 +55,7 @@ estimate_parasitics -global_routing
 # repair
 # Slew and capacitance are repaired first, since the routed guides are longer than the
 # placement's estimate (11,797 misses in run G7 without this step). Setup is then repaired to
-# the global route's stage margin, and hold at both corners. The nets that repair and
-# legalization touched are routed again.
+# the global route's stage margin, and hold at both corners.
 # On the routed guides every net that repair_design changes is routed again at once, and each
 # such route swept the whole routing grid: the first round over 103,839 nets had not ended after
 # 11 minutes in run G13. Slew and capacitance are therefore repaired on the placement's wire
@@ -67,10 +68,14 @@ if {$overflow == 0} {
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN) -repair_tns 100
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
-    global_route -start_incremental
     detailed_placement
     global_connect
-    global_route -end_incremental -allow_congestion -congestion_report_file $reports/groute_congestion_repair.rpt
+
+    # The block is routed again from the start. An incremental route after this repair crashed
+    # in detailed placement (run G14), and the overflow that the stage judges is then that of
+    # the route it saves.
+    route_and_measure
+    estimate_parasitics -global_routing
 } else {
     puts "repair skipped: global route ends with an overflow of $overflow"
 }
