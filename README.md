@@ -17,8 +17,10 @@ groups, the floorplan's north strip and window lift and the power grid have been
 their arithmetic, the clock trees are built from own trunks, and placement runs in routability
 mode. With that placement (P32) and its tree (C8) the global route ended with 430 of overflow,
 nearly all of it in the palette's corner (G11). The flow of 609e059 spreads the palette over
-its region, and its global route with the clock tree ends without overflow (G13), so detailed
-routing is the next step. The repair on that route and everything after it are still open: the
+its region, and its global route with the clock tree ends without overflow (G13, G14). The
+stage's repair on that route has not yet completed (it stalled in G13 and crashed in G14, and
+d20f1c6 routes the block again after it instead), so no global-route database is saved yet.
+That and everything after it are still open: the
 detailed route, the ECO stage, antenna repair, DRC, LVS, timing on extracted parasitics and the two correlation figures. `runs/README.rst` holds the runs, and
 `signoff/pending` the open items.
 
@@ -37,7 +39,7 @@ routability mode, tree C8). No detailed route or sign-off of these flows is reco
 | Two rectangles compressing at once | yes | yes, 19 overlapping pairs | 9a2e650, bench run `workload` |
 | Core clock skew at ss | port registers within 500 ps of the mean | 0.211 ns over all 14,922 registers, 6.90 ns mean insertion, after the tree; on a global route with overflow the trunk nets detour (G9: 1.5 ns later at one register), open until a route closes | 609e059 C9; c55631f G9 |
 | Output clock skew at ss | port registers within 500 ps of the mean | 0.185 ns over all 178 registers, 2.92 ns mean insertion, after the tree (R3's dirty route: 1.381 ns) | 609e059 C9; baf2601 R3 |
-| Global route | no overflow | 0 after 18 of 30 passes with the clock tree (G13; its repair step did not finish); 0 on the placed block (trial T34); 430 on the previous placement (G11), 986 before routability placement (G7) and 40,782 in R3's flow (G5) | 609e059 G13, T34; 878e0c8 G11; c55631f G7; baf2601 G5 |
+| Global route | no overflow | 0 after 18 of 30 passes with the clock tree (G13, G14; the stage's repair did not complete in either); 0 on the placed block (trial T34); 430 on the previous placement (G11), 986 before routability placement (G7) and 40,782 in R3's flow (G5) | 609e059 G13, T34; e6375d7 G14; 878e0c8 G11; c55631f G7; baf2601 G5 |
 | Detailed route | no violations | open on fb20196; R3: 177,291 after three router iterations on a dirty global route | baf2601 R3 |
 | Starting utilization | 46% | 46.2% on the frozen core of 4,721.90 x 1,180.48 um (die 4,743.66 x 1,202.24 um) | 609e059 P34 |
 | Placed cells | about 38,000 (statement of work); about 95,000, within 10%, in the corrected plan and the specification's limits | 98,149 placed (93,123 synthesized, HASH_HEADS 32); R3 99,670 routed | fb20196 P31; baf2601 R3 |
