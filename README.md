@@ -17,29 +17,29 @@ groups, the floorplan's north strip and window lift and the power grid have been
 their arithmetic, the clock trees are built from own trunks, and placement runs in routability
 mode. With that placement (P32) and its tree (C8) the global route ended with 430 of overflow,
 nearly all of it in the palette's corner (G11). The flow of 609e059 spreads the palette over
-its region, and its global route with the clock tree ends without overflow (G13, G14). The
-stage's repair on that route has not yet completed (it stalled in G13 and crashed in G14, and
-d20f1c6 routes the block again after it instead), so no global-route database is saved yet.
-That and everything after it are still open: the
+its region, and its global route with the clock tree ends without overflow. With the stage of
+d20f1c6 (G15) the route passes with setup +0.569 ns against its 0.40 ns margin, but hold
+misses by 0.210 ns at ff and the antenna diodes leave slew misses, so the stage's order of
+repairs is the next fix. Everything after global route is still open: the
 detailed route, the ECO stage, antenna repair, DRC, LVS, timing on extracted parasitics and the two correlation figures. `runs/README.rst` holds the runs, and
 `signoff/pending` the open items.
 
 ## Targets
 
 Figures name their commit and run (`runs/README.rst`). R3 is the flow of baf2601; P34, C9 and
-G13 are the flow of 609e059; G11 is the global route of the previous placement (878e0c8 placed in
+G13 are the flow of 609e059, and G15 is C9 routed by the global-route stage of d20f1c6; G11 is the global route of the previous placement (878e0c8 placed in
 routability mode, tree C8). No detailed route or sign-off of these flows is recorded yet.
 
 | Target | Statement of work | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at ss 100C 1.60 V | 13.333 ns, WNS >= 0 | +1.368 ns at placement, +1.672 ns after the tree and repair; in sign-off of R3's dirty route -0.567 ns | 609e059 P34, C9; baf2601 R3 |
+| Core clock, setup at ss 100C 1.60 V | 13.333 ns, WNS >= 0 | +1.368 ns at placement, +1.672 ns after the tree, +0.569 ns on the global route; in sign-off of R3's dirty route -0.567 ns | 609e059 P34, C9; d20f1c6 G15; baf2601 R3 |
 | Output clock, setup at ss | 16.0 ns, WNS >= 0 | +4.355 ns at placement, +4.057 ns after the tree; in sign-off of R3's dirty route -4.697 ns (`enc_tready` into `enc_out`, driven from the pin, now buffered there) | 609e059 P34, C9; baf2601 R3 |
-| Hold at ff -40C 1.95 V | >= 0 | +0.050 ns after the tree and hold repair at both corners; removal +0.329 ns at ff; in sign-off of R3 -0.325 ns | 609e059 C9; baf2601 R3 |
+| Hold at ff -40C 1.95 V | >= 0 | +0.050 ns after the tree; -0.210 ns on the global route, whose second route and diodes came after its hold repair (open); in sign-off of R3 -0.325 ns | 609e059 C9; d20f1c6 G15; baf2601 R3 |
 | Engine rate (bytes per 1,000 offered cycles) | >= 1000 | 1000, resolution 1, measured from the ports | 9a2e650, bench run `workload` in the function checks; baf2601 R3 |
 | Two rectangles compressing at once | yes | yes, 19 overlapping pairs | 9a2e650, bench run `workload` |
-| Core clock skew at ss | port registers within 500 ps of the mean | 0.211 ns over all 14,922 registers, 6.90 ns mean insertion, after the tree; on a global route with overflow the trunk nets detour (G9: 1.5 ns later at one register), open until a route closes | 609e059 C9; c55631f G9 |
+| Core clock skew at ss | port registers within 500 ps of the mean | 0.211 ns over all 14,922 registers, 6.90 ns mean insertion, after the tree; 0.855 ns on the closed global route (open) | 609e059 C9; d20f1c6 G15 |
 | Output clock skew at ss | port registers within 500 ps of the mean | 0.185 ns over all 178 registers, 2.92 ns mean insertion, after the tree (R3's dirty route: 1.381 ns) | 609e059 C9; baf2601 R3 |
-| Global route | no overflow | 0 after 18 of 30 passes with the clock tree (G13, G14; the stage's repair did not complete in either); 0 on the placed block (trial T34); 430 on the previous placement (G11), 986 before routability placement (G7) and 40,782 in R3's flow (G5) | 609e059 G13, T34; e6375d7 G14; 878e0c8 G11; c55631f G7; baf2601 G5 |
+| Global route | no overflow | 0 with the clock tree, after repair and a second full route (G15); 0 on the placed block (trial T34); 430 on the previous placement (G11), 986 before routability placement (G7) and 40,782 in R3's flow (G5) | d20f1c6 G15 on 609e059's C9; 609e059 T34; 878e0c8 G11; c55631f G7; baf2601 G5 |
 | Detailed route | no violations | open on fb20196; R3: 177,291 after three router iterations on a dirty global route | baf2601 R3 |
 | Starting utilization | 46% | 46.2% on the frozen core of 4,721.90 x 1,180.48 um (die 4,743.66 x 1,202.24 um) | 609e059 P34 |
 | Placed cells | about 38,000 (statement of work); about 95,000, within 10%, in the corrected plan and the specification's limits | 98,149 placed (93,123 synthesized, HASH_HEADS 32); R3 99,670 routed | fb20196 P31; baf2601 R3 |
