@@ -85,7 +85,7 @@ DECAP_TARGET = 1000
 ROUTE_ITERATIONS = 64
 ANTENNA_ROUNDS = 3
 # Detailed routing keeps its own thread count, apart from THREADS, and a change reruns it.
-ROUTE_THREADS = 8
+ROUTE_THREADS = 14
 # Router violations and antenna nets that let a dirty pass go on to the final stages. Both stay
 # 0 here and are raised only on the command line.
 ROUTE_DRC_LIMIT = 0
