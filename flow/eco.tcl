@@ -55,8 +55,10 @@ foreach inst $locked {
 }
 global_connect
 
-# The wires of every net on a new, resized or moved cell are taken out and routed again.
-set torn 0
+# Every net on a new, resized or moved cell is routed again. The resizer has already taken out
+# the wires of the nets that it changed (run E1), so the nets are counted whether or not a wire
+# is left to remove.
+set rerouted [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
@@ -64,12 +66,15 @@ foreach inst [$block getInsts] {
     }
     foreach term [$inst getITerms] {
         set net [$term getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr torn
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        dict set rerouted [$net getName] 1
     }
 }
-puts "[llength $changed] new or resized cells, wires of $torn net pins taken out"
+set torn [dict size $rerouted]
+puts "[llength $changed] new or resized cells, $torn nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 set route_args [list -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
@@ -92,7 +97,7 @@ set markers [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
 set routed [design_is_routed -verbose]
 set summary [open $reports/eco.txt w]
 puts $summary "new or resized cells  [llength $changed]"
-puts $summary "net pins rerouted     $torn"
+puts $summary "nets routed again     $torn"
 puts $summary "DRC markers           $markers"
 puts $summary "antenna nets          $antenna_nets"
 puts $summary "all nets routed       [expr {$routed ? "yes" : "no"}]"
