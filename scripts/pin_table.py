@@ -85,20 +85,40 @@ def main():
 
     # supply straps
     supplies = []
+    extra = []
     for term in block.getBTerms():
         if term.getSigType() not in ("POWER", "GROUND"):
             continue
-        boxes = sorted(shapes(term), key=lambda box: box.yMin())
+        boxes = sorted(shapes(term), key=lambda box: (box.yMin(), box.xMin()))
         layers = {box.getTechLayer().getName() for box in boxes}
-        spans = {(box.xMin(), box.xMax(), box.getDY()) for box in boxes}
-        pitches = {boxes[index + 1].yMin() - boxes[index].yMin() for index in range(len(boxes) - 1)}
-        if not boxes or len(layers) != 1 or len(spans) != 1 or len(pitches) > 1:
-            errors.append(f"{term.getName()}: supply pins are not one set of equal straps at one pitch")
+        # A strap that crosses a keep-out is cut into pieces, which count as one strap.
+        straps = {}
+        for box in boxes:
+            straps.setdefault((box.yMin(), box.getDY()), []).append(box)
+        rows = sorted(straps)
+        widths = {width for _, width in rows}
+        steps = [rows[index + 1][0] - rows[index][0] for index in range(len(rows) - 1)]
+        if not boxes or len(layers) != 1 or len(widths) != 1:
+            errors.append(f"{term.getName()}: supply pins are not one set of equal straps on one layer")
             continue
-        x_min, x_max, width = spans.pop()
-        centres = [(box.yMin() + box.yMax()) / 2 for box in boxes]
-        supplies.append((term.getName(), term.getSigType().lower(), layers.pop(), len(boxes),
-                         f"{microns(block, width):.2f}", f"{microns(block, pitches.pop()) if pitches else 0:.2f}",
+        # The pitch is that of most straps, and any strap off it is named under the table.
+        pitch = max(set(steps), key=steps.count) if steps else 0
+        regular = {y for index, (y, _) in enumerate(rows)
+                   if (index > 0 and steps[index - 1] == pitch) or (index < len(steps) and steps[index] == pitch)}
+        for y, width in rows:
+            if y in regular:
+                continue
+            pieces = sorted(straps[(y, width)], key=lambda box: box.xMin())
+            extra.append(f"The {term.getName()} strap centred at y = {microns(block, y + width / 2):.2f} um lies "
+                         f"off that pitch and is cut into {len(pieces)} pieces from x = "
+                         f"{microns(block, pieces[0].xMin()):.2f} to {microns(block, pieces[-1].xMax()):.2f} um.")
+        x_min = min(box.xMin() for box in boxes)
+        x_max = max(box.xMax() for box in boxes)
+        cut = sum(1 for pieces in straps.values() if len(pieces) > 1)
+        centres = [y + width / 2 for y, width in rows]
+        supplies.append((term.getName(), term.getSigType().lower(), layers.pop(),
+                         f"{len(rows)}" + (f" ({cut} cut)" if cut else ""),
+                         f"{microns(block, widths.pop()):.2f}", f"{microns(block, pitch):.2f}",
                          f"{microns(block, centres[0]):.2f} to {microns(block, centres[-1]):.2f}",
                          f"{microns(block, x_min):.2f} to {microns(block, x_max):.2f}"))
     if errors:
@@ -123,6 +143,8 @@ def main():
     lines += ["Supply pins", ""]
     lines += table(("Net", "Use", "Layer", "Straps", "Width", "Pitch", "Centres in y", "Extent in x"),
                    [(f"``{row[0]}``", *row[1:]) for row in supplies])
+    if extra:
+        lines += [""] + textwrap.wrap(" ".join(extra), 96)
     lines += ["", END]
 
     text = args.document.read_text()
