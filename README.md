@@ -7,48 +7,45 @@ filtered data on four deflate engines with fixed Huffman codes, and sends each r
 packet on a 64-bit AXI4-Stream at 62.5 MHz. It is one flat sky130hd level with seven SRAM
 macros, built with our own Yosys and OpenROAD flow.
 
-![Placed layout, run P34](runs/placed_p34.png)
+![Routed layout, run R5](runs/routed_r5.png)
 
-The block is not signed off, and no release has been made. The figures below come from
-several flows. The last full pass to a sign-off verdict, R3, ran the flow of baf2601 and ended
-in SIGNOFF FAIL with 19 checks passed, on a dirty route from a global route that did not close
-(40,782 of overflow). Since then the palette has moved to the north-west corner with a read by
-groups, the floorplan's north strip and window lift and the power grid have been sized from
-their arithmetic, the clock trees are built from own trunks, and placement runs in routability
-mode. With that placement (P32) and its tree (C8) the global route ended with 430 of overflow,
-nearly all of it in the palette's corner (G11). The flow of 609e059 spreads the palette over
-its region, and its global route with the clock tree ends without overflow. With the stage of
-d20f1c6 (G15) the route passes with setup +0.569 ns against its 0.40 ns margin, but hold
-misses by 0.210 ns at ff and the antenna diodes leave slew misses, so the stage's order of
-repairs is the next fix. Everything after global route is still open: the
-detailed route, the ECO stage, antenna repair, DRC, LVS, timing on extracted parasitics and the two correlation figures. `runs/README.rst` holds the runs, and
-`signoff/pending` the open items.
+The block is not signed off, and no release has been made. The last full pass, R5, is the
+flow of 0244076 from the clock tree C9 of 609e059 through the global route G15 to a clean
+detailed route: 0 router violations and 0 antenna nets after two antenna rounds. Taken to
+sign-off without the ECO stage, which was still routing, it ended in SIGNOFF FAIL with 21 checks
+passed. Routing, antennas, DRC with the kit's deck, LVS, the clock trees, IR drop and setup
+in every mode and corner pass. Hold fails on scan paths (-0.137 ns at ff in func, on scan
+inputs of palette registers, and -0.666 ns at ss in shift, from the `scan_in` ports), 4,055
+pins miss the slew limit at ss, mostly on nets with antenna diodes, and the two correlation
+figures miss by far. The ECO stage's repair on R5 (E2) predicts +0.051 ns of hold at ff in
+func, but its incremental route converges slowly and had not ended. `runs/README.rst` holds
+the runs, and `signoff/pending` the open items.
 
 ## Targets
 
-Figures name their commit and run (`runs/README.rst`). R3 is the flow of baf2601; P34, C9 and
-G13 are the flow of 609e059, and G15 is C9 routed by the global-route stage of d20f1c6; G11 is the global route of the previous placement (878e0c8 placed in
-routability mode, tree C8). No detailed route or sign-off of these flows is recorded yet.
+Figures name their commit and run (`runs/README.rst`). R5 is the detailed route of G15 by the
+flow of 0244076, finished and signed off without the ECO stage; G15 is the global route of the
+tree C9 (609e059) by the stage of d20f1c6; R3 is the earlier dirty pass of baf2601.
 
 | Target | Statement of work | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at ss 100C 1.60 V | 13.333 ns, WNS >= 0 | +1.368 ns at placement, +1.672 ns after the tree, +0.569 ns on the global route; in sign-off of R3's dirty route -0.567 ns | 609e059 P34, C9; d20f1c6 G15; baf2601 R3 |
-| Output clock, setup at ss | 16.0 ns, WNS >= 0 | +4.355 ns at placement, +4.057 ns after the tree; in sign-off of R3's dirty route -4.697 ns (`enc_tready` into `enc_out`, driven from the pin, now buffered there) | 609e059 P34, C9; baf2601 R3 |
-| Hold at ff -40C 1.95 V | >= 0 | +0.050 ns after the tree; -0.210 ns on the global route, whose second route and diodes came after its hold repair (open); in sign-off of R3 -0.325 ns | 609e059 C9; d20f1c6 G15; baf2601 R3 |
-| Engine rate (bytes per 1,000 offered cycles) | >= 1000 | 1000, resolution 1, measured from the ports | 9a2e650, bench run `workload` in the function checks; baf2601 R3 |
-| Two rectangles compressing at once | yes | yes, 19 overlapping pairs | 9a2e650, bench run `workload` |
-| Core clock skew at ss | port registers within 500 ps of the mean | 0.211 ns over all 14,922 registers, 6.90 ns mean insertion, after the tree; 0.855 ns on the closed global route (open) | 609e059 C9; d20f1c6 G15 |
-| Output clock skew at ss | port registers within 500 ps of the mean | 0.185 ns over all 178 registers, 2.92 ns mean insertion, after the tree (R3's dirty route: 1.381 ns) | 609e059 C9; baf2601 R3 |
-| Global route | no overflow | 0 with the clock tree, after repair and a second full route (G15); 0 on the placed block (trial T34); 430 on the previous placement (G11), 986 before routability placement (G7) and 40,782 in R3's flow (G5) | d20f1c6 G15 on 609e059's C9; 609e059 T34; 878e0c8 G11; c55631f G7; baf2601 G5 |
-| Detailed route | no violations | open on fb20196; R3: 177,291 after three router iterations on a dirty global route | baf2601 R3 |
-| Starting utilization | 46% | 46.2% on the frozen core of 4,721.90 x 1,180.48 um (die 4,743.66 x 1,202.24 um) | 609e059 P34 |
-| Placed cells | about 38,000 (statement of work); about 95,000, within 10%, in the corrected plan and the specification's limits | 98,149 placed (93,123 synthesized, HASH_HEADS 32); R3 99,670 routed | fb20196 P31; baf2601 R3 |
-| Scan chains | 8 | 8 stitched, 1,887 and 1,888 registers; all 8 shift on R3's routed netlist | fb20196 P31; baf2601 R3 |
-| Four-state outputs after reset | none unknown | none, on R3's routed netlist | baf2601 R3, `scripts/xcheck.py` |
+| Core clock, setup at ss 100C 1.60 V | 13.333 ns, WNS >= 0 | +0.693 ns in sign-off, func and shift; +0.569 ns on the global route | 0244076 R5; d20f1c6 G15 |
+| Output clock, setup at ss | 16.0 ns, WNS >= 0 | met in sign-off (+4.043 ns on the ECO stage's extraction of the same route) | 0244076 R5 |
+| Hold at ff -40C 1.95 V (and at ss and tt) | >= 0 | -0.137 ns at ff in func (scan inputs of palette registers), -0.666 ns at ss in shift (from `scan_in`); open | 0244076 R5 |
+| Engine rate (bytes per 1,000 offered cycles) | >= 1000 | 1000, resolution 1, measured from the ports | 9a2e650, bench run `workload` in the function checks; 0244076 R5 |
+| Two rectangles compressing at once | yes | yes, 19 overlapping pairs | 9a2e650, bench run `workload`; 0244076 R5 |
+| Core clock skew at ss | port registers within 500 ps of the mean | 0.306 ns over 50 port registers, mean insertion 7.588 ns (1.093 ns over all 14,922 registers, the palette's being late) | 0244076 R5 |
+| Output clock skew at ss | port registers within 500 ps of the mean | 0.048 ns over 152 port registers, mean insertion 3.046 ns | 0244076 R5 |
+| Global route | no overflow | 0 | d20f1c6 G15 |
+| Detailed route | no violations | 0 router violations, 0 antenna nets; sign-off's routing, antenna, DRC (KLayout, kit deck, density not checked) and LVS checks pass | 0244076 R5 |
+| Starting utilization | 46% | 46.2% on the frozen core of 4,721.90 x 1,180.48 um (die 4,743.66 x 1,202.24 um) | 0244076 R5 |
+| Placed cells | about 38,000 (statement of work); about 95,000, within 10%, in the corrected plan and the specification's limits | 105,948 on the final database, 4,106 of them antenna diodes (98,149 at placement, P34); open | 0244076 R5; 609e059 P34 |
+| Scan chains | 8 | 8, each shifting 256 bits through on the final netlist | 0244076 R5 |
+| Four-state outputs after reset | none unknown | none, on the final netlist | 0244076 R5, `scripts/xcheck.py` |
 | Line and branch coverage | 90% | 99.6% of lines, 99.2% of branches | 9a2e650, function checks |
-| Static IR drop | within 3% per rail | 0.044% on vccd1, 0.040% on vssd1 at 96.08 mW (sign-off of R3, fed along the met5 pins); flow estimate 0.97% with both strap ends fed, on the new grid; estimates on the SRAMs' stated power | baf2601 R3; 4f27b06 on R3's tree |
-| Correlation, estimated against extracted delay | 10% on 95% of nets over 100 um | 9.5% of 16,996 nets at global route, on R3's dirty route (no fit) | baf2601 R3 |
-| Correlation, global-route against sign-off slack | 0.4 ns on the 1,000 worst endpoints | 213 of 1,000 (median +0.694 ns), on R3's dirty route | baf2601 G5 against R3 |
+| Static IR drop | within 3% per rail | 0.063% on vccd1, 0.055% on vssd1 at 99.88 mW; estimates on the SRAMs' stated power | 0244076 R5 |
+| Correlation, estimated against extracted delay | 10% on 95% of nets over 100 um | 10.4% of 17,329 nets at global route with the platform's table, 12.0% with the fit on R5; open | 0244076 R5 |
+| Correlation, global-route against sign-off slack | 0.4 ns on the 1,000 worst endpoints | 213 of 1,000 on R3's dirty route; R5's figure below | baf2601 R3 |
 
 ## Layout of the repository
 
