@@ -7,12 +7,12 @@ engine on its south edge, and has its clocks, resets and scan ports on the west 
 gives what the level above needs to place, power, clock and time it. What is seen at the ports
 is specified in the interface specification, and the block's own design in the design plan.
 
-Every figure here comes from run R3, the flow of commit baf2601 (Runs, section Second full
-pass). R3 is not signed off. Its detailed route is dirty (177,291 router violations after three
-iterations, from a global route with 40,782 of overflow), and its sign-off run ended in SIGNOFF
-FAIL with routing, antenna, DRC, LVS, slack, clock and electrical checks open. The open items
-and their figures are listed in the sign-off configuration's pending list. The views below are
-built from R3 for trial integration only.
+The pin tables, the power figures and the views' check come from run R5, the flow of commit
+0244076 (Runs, section First clean detailed route): a clean route, signed off without the ECO
+stage, with SIGNOFF FAIL on hold in scan paths, slew on nets with antenna diodes, and the
+correlation figures. The other figures come from the earlier dirty pass R3 (commit baf2601),
+and each table names its run. The open items and their figures are listed in the sign-off
+configuration's pending list. The views are for trial integration only.
 
 Views
 -----
@@ -70,8 +70,10 @@ fails:
   and each port's slack must not change, which shows that the SDC states the specification's
   budgets.
 
-On R3's views the check takes under a minute and passes 42 of its 43 items. It fails on the
-budgets at ss in the ``func`` mode (below). It also failed as intended on each of these copies
+On R5's views the check passes 41 of its 43 items. Every ``func`` view meets its budgets. In
+``shift`` the black box misses hold on ``scan_in`` at tt (worst -0.179 ns at ``scan_in[2]``)
+and at ff (worst -0.025 ns at ``scan_in[6]``). On R3's views it had passed 42 and failed on
+``enc_tready`` at ss in ``func``, which is now buffered at its pin. It also failed as intended on each of these copies
 of the views: a LEF without the ``pix_valid`` pin, a Liberty whose ``pix_valid`` setup check was
 raised by 10 ns, a GDS with one byte changed, an SDC with a misspelt port, an SDC with 4.0 ns in
 place of the 5.3 ns budget of ``pix_data`` and ``pix_valid``, and a missing Liberty file. The
@@ -274,31 +276,33 @@ whole width of the core. Because met5 is the top metal of the kit, nothing can d
 from above. The level above connects by laying its own met5 straps over them, on the same
 centres and of the same width, or by meeting their ends.
 
-The tables above are R3's, built with 1.6 um straps at a pitch of 27.14 um on met4 and 27.2 um
-on met5. The flow now builds the grid that the design plan derives in its Power grid section:
+The tables above are R5's, on the grid that the design plan derives in its Power grid section:
 met4 straps of 1.6 um at 55.2 um and met5 straps of 5.4 um at 68.0 um. That derivation leaves
 the block 24 mV of each rail's 48 mV and assumes that the level above feeds both the west and
 the east end of every met5 strap. Fed from one end only, the drop along met5 is four times
-larger.
+larger. One ``vccd1`` strap near the south edge is cut where it crosses the windows, as the
+note under the table says.
 
-On the ``workload`` run of the testbench, sign-off gave these figures for R3 at tt:
+On the ``workload`` run of the testbench, sign-off gave these figures at tt:
 
-==============================  ==================  ===========================================
-Figure                          R3                  Note
-==============================  ==================  ===========================================
-Power                           96.08 mW            estimate, on the SRAMs' typical Liberty
-SRAMs                           49.33 mW            estimate, part of the power above
-Clock network                   20.31 mW            part of the power above
-Sequential cells                20.28 mW            part of the power above
-Combinational cells             6.16 mW             part of the power above
-Leakage                         0.12 mW             included in the parts above
-Static IR drop, ``vccd1``       0.044% (0.79 mV)    estimate, with the specification's 5 mW for
-                                                    each SRAM
-Static IR drop, ``vssd1``       0.040%              estimate, as for ``vccd1``
-==============================  ==================  ===========================================
+==============================  ==================  ==================  ===========================
+Figure                          R5                  R3                  Note
+==============================  ==================  ==================  ===========================
+Power                           99.88 mW            96.08 mW            estimate, on the SRAMs'
+                                                                        typical Liberty
+SRAMs                           49.30 mW            49.33 mW            estimate, part of the power
+Clock network                   23.72 mW            20.31 mW            part of the power
+Sequential cells                20.79 mW            20.28 mW            part of the power
+Combinational cells             6.06 mW             6.16 mW             part of the power
+Leakage                         0.12 mW             0.12 mW             included in the parts
+Static IR drop, ``vccd1``       0.063% (1.13 mV)    0.044% (0.79 mV)    estimate, with the
+                                                                        specification's 5 mW for
+                                                                        each SRAM
+Static IR drop, ``vssd1``       0.055% (1.00 mV)    0.040%              estimate, as for ``vccd1``
+==============================  ==================  ==================  ===========================
 
-The drop was computed with the block fed at the 43 met5 straps of each net, so it is the block's
-own share. The drop of the level above's grid up to those straps adds to it, and the two together
+The drop was computed with the block fed at its met5 supply pins (R5: 21 shapes of ``vccd1`` and
+18 of ``vssd1``), so it is the block's own share. The drop of the level above's grid up to those straps adds to it, and the two together
 must stay within the chip's limit. The specification's limit for this block is 3% on each rail.
 
 Clocks

@@ -609,21 +609,21 @@ for signal nets and one for clock nets. Global routing gives each layer and via 
 along the routed guides. The statement of work holds these estimates to two figures, one on the
 RC and one on the slack that it predicts, and sets a setup margin for each stage.
 
-Both figures on the last full pass, R3 (the flow of baf2601, ``make -j 3 signoff`` on the dirty
-route), are:
+Both figures on the first clean route, R5 (the flow of 0244076, ``make -j 3 signoff`` without
+the ECO stage), and on the earlier dirty pass R3 (baf2601) are:
 
-============================  ==================================  ===========================
-Figure                        Requirement                         R3
-============================  ==================================  ===========================
-RC correlation                95% of nets over 100 um within 10%  9.5% of 16,996 nets
+============================  ==================================  =====================  ====================
+Figure                        Requirement                         R5                     R3
+============================  ==================================  =====================  ====================
+RC correlation                95% of nets over 100 um within 10%  10.4% of 17,329 nets   9.5% of 16,996 nets
                               of extracted wire delay
-Slack correlation             all of the 1,000 worst endpoints    213 of 1,000
+Slack correlation             all of the 1,000 worst endpoints    see the runs' record   213 of 1,000
                               within 0.4 ns of sign-off slack
-============================  ==================================  ===========================
+============================  ==================================  =====================  ====================
 
-Both fail. R3's route detours round 40,782 of global-route overflow and leaves 177,291 router
-violations, so the two figures say more about that route than about the estimates. They are
-open items of the sign-off configuration until a clean route is measured.
+Both fail. On R3 the route detoured round 40,782 of global-route overflow. R5's route is
+clean, and the RC figure barely moves, so the estimates themselves miss and not the route.
+Both stay open items of the sign-off configuration.
 
 RC correlation
 ~~~~~~~~~~~~~~
@@ -643,18 +643,24 @@ cell's slowest arc into the driver pin, is reported beside it. It is not used fo
 requirement, because the cell's delay dilutes the wire's error, so that a stage within 10% can
 hide a wire that is off by half. Each estimate is judged on its own nets:
 
-==========================  =======  =====================  =====================
-Estimate on R3              Nets     Wire delay within 10%  Stage delay within 10%
-==========================  =======  =====================  =====================
-Global route                16,996   9.5%                   76.0%
-Placement, signal nets      15,504   6.8%                   34.7%
-Placement, clock nets        1,492   0.2%                   91.5%
-==========================  =======  =====================  =====================
+==========================  ===============  ===============  ===============  ===============
+Estimate                    R5 wire delay    R5 stage delay   R3 wire delay    R3 stage delay
+==========================  ===============  ===============  ===============  ===============
+Global route                10.4%            82.4%            9.5%             76.0%
+Placement, signal nets      9.0%             47.3%            6.8%             34.7%
+Placement, clock nets       0.2%             96.1%            0.2%             91.5%
+==========================  ===============  ===============  ===============  ===============
+
+R5 judges 17,329 nets (15,978 signal, 1,351 clock), R3 16,996 of its 17,006.
 
 Of the 17,006 long nets, the 16,996 with a sink that the global-route database also holds are
 judged. These figures are for the platform's table, which the flow reads at every stage
-(``setRC.tcl``). No RC table has been fitted on a clean route yet, and none was
-fitted on R3, because a route with 177,291 violations is no basis for one.
+(``setRC.tcl``). ``make rc-fit`` on R5's clean route raised the wire-delay shares to 12.0% at
+global route and 10.3% on placement estimates of signal nets (86.5% and 77.0% of stage delays),
+moving only capacitance: met3 by 11.5%, met4 by 6.6%, met5 by 7.5% and the placement signal
+wire by 31.9%. Clock nets stay at 0.2%, since their values are not fitted, and so the script
+wrote no table: it writes one only when every group improves. The flow still reads the
+platform's table.
 
 The fit (``make rc-fit``) is in place for the first clean route. It starts from the platform's
 table, steps each value by 10% in turn, and moves all of them together by least squares on the
