@@ -617,7 +617,7 @@ Figure                        Requirement                         R5            
 ============================  ==================================  =====================  ====================
 RC correlation                95% of nets over 100 um within 10%  10.4% of 17,329 nets   9.5% of 16,996 nets
                               of extracted wire delay
-Slack correlation             all of the 1,000 worst endpoints    see the runs' record   213 of 1,000
+Slack correlation             all of the 1,000 worst endpoints    504 of 1,000           213 of 1,000
                               within 0.4 ns of sign-off slack
 ============================  ==================================  =====================  ====================
 

@@ -16,8 +16,9 @@ sign-off without the ECO stage, which was still routing, it ended in SIGNOFF FAI
 passed. Routing, antennas, DRC with the kit's deck, LVS, the clock trees, IR drop and setup
 in every mode and corner pass. Hold fails on scan paths (-0.137 ns at ff in func, on scan
 inputs of palette registers, and -0.666 ns at ss in shift, from the `scan_in` ports), 4,055
-pins miss the slew limit at ss, mostly on nets with antenna diodes, and the two correlation
-figures miss by far. The ECO stage's repair on R5 (E2) predicts +0.051 ns of hold at ff in
+pins miss the slew limit at ss, mostly on nets with antenna diodes, the placed cells count
+105,948 against at most 104,500, and both correlation figures miss (10.4% of long nets within
+10% of extracted wire delay, 504 of the 1,000 worst endpoints within 0.4 ns of sign-off slack). The ECO stage's repair on R5 (E2) predicts +0.051 ns of hold at ff in
 func, but its incremental route converges slowly and had not ended. `runs/README.rst` holds
 the runs, and `signoff/pending` the open items.
 
@@ -45,7 +46,7 @@ tree C9 (609e059) by the stage of d20f1c6; R3 is the earlier dirty pass of baf26
 | Line and branch coverage | 90% | 99.6% of lines, 99.2% of branches | 9a2e650, function checks |
 | Static IR drop | within 3% per rail | 0.063% on vccd1, 0.055% on vssd1 at 99.88 mW; estimates on the SRAMs' stated power | 0244076 R5 |
 | Correlation, estimated against extracted delay | 10% on 95% of nets over 100 um | 10.4% of 17,329 nets at global route with the platform's table, 12.0% with the fit on R5; open | 0244076 R5 |
-| Correlation, global-route against sign-off slack | 0.4 ns on the 1,000 worst endpoints | 213 of 1,000 on R3's dirty route; R5's figure below | baf2601 R3 |
+| Correlation, global-route against sign-off slack | 0.4 ns on the 1,000 worst endpoints | 504 of 1,000 (global route G15 against R5's sign-off at ss, median +0.384 ns optimistic); 213 on R3's dirty route; open | 0244076 R5 on d20f1c6 G15; baf2601 R3 |
 
 ## Layout of the repository
 
