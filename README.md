@@ -19,7 +19,7 @@ inputs of palette registers, and -0.666 ns at ss in shift, from the `scan_in` po
 pins miss the slew limit at ss, mostly on nets with antenna diodes, the placed cells count
 105,948 against at most 104,500, and both correlation figures miss (10.4% of long nets within
 10% of extracted wire delay, 504 of the 1,000 worst endpoints within 0.4 ns of sign-off slack). The ECO stage's repair on R5 (E2) predicts +0.051 ns of hold at ff in
-func, but its incremental route converges slowly and had not ended. `runs/README.rst` holds
+func, but its incremental route converged slowly and was stopped at 2,830 router violations. `runs/README.rst` holds
 the runs, and `signoff/pending` the open items.
 
 ## Targets
