@@ -99,8 +99,9 @@ First review
        arithmetic (40 nets on 52 free tracks), by 20 um, which gives the north strip room
      - floorplan check in CI (window lift about 20 um, tops on the routing grid, runs P29 to
        P31); no overflow under the windows in trial T31, and at most 1 in the tiles beside
-       their lifts in G7 and G8, whose remaining overflow lies elsewhere; no clean detailed
-       route yet
+       their lifts in G7 and G8, whose remaining overflow lies elsewhere; no overflow at all in
+       the global route G15, and a clean detailed route in R5, whose sign-off found 0 faults
+       at the macros' edges in LVS and 0 router violations
 
 Second review
 -------------
