@@ -27,26 +27,106 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# output port buffers
+# Outputs that the placement left on their registers get a buffer at the pin, since the
+# block's ports must meet logic only through a buffer. Outputs already driven by a buffer are
+# held by dont_touch, so that buffer_ports passes them over.
+global_route -start_incremental
+set buffered {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+    set drivers [lsearch -all -inline -not [lmap term [$net getITerms] {
+        expr {[$term isOutputSignal] ? [[[$term getInst] getMaster] getName] : ""}
+    }] ""]
+    if {[llength $drivers] == 1 && [string match sky130_fd_sc_hd__buf_* [lindex $drivers 0]]} {
+        lappend buffered [get_nets [$net getName]]
+    }
+}
+if {[llength $buffered]} {
+    set_dont_touch $buffered
+}
+buffer_ports -outputs -buffer_cell sky130_fd_sc_hd__buf_2
+if {[llength $buffered]} {
+    unset_dont_touch $buffered
+}
+
 # repair
 # Margins are small here: these are sign-off's parasitics, and only the rerouted nets change.
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
-# Only new and resized cells are legalized. Every other cell is locked while detailed placement
-# runs, so that its wires stay valid.
+# shift mode hold
+# The scan inputs' paths to the first register of each chain are timed in shift only, so hold
+# is repaired once more with the shift SDC, as in the clock-tree stage. The exceptions between
+# the two clocks come off first, since shift times them as one clock.
+foreach clock {core_clk out_clk} {
+    unset_path_exceptions -from [get_clocks $clock]
+}
+set shift_sdc [file join [file dirname $::env(SDC)] shift.sdc]
+tee -variable shift_log [list read_sdc $shift_sdc]
+if {[llength [lsearch -all -inline -regexp [split $shift_log \n] {not found|no valid|ignored|unknown}]]} {
+    error "$shift_sdc names objects that do not exist"
+}
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# new and resized cells
 set changed {}
-set locked {}
+set changed_names [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    } else {
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
         lappend changed $inst
+        dict set changed_names $name 1
+    }
+}
+
+# Decap cells beside each new or resized cell are taken out, so that legalization finds room
+# within a few sites. In run E2, with the decaps left in, cells moved up to 53.5 um and the
+# incremental route of their nets had not converged after nine passes. A new cell may stand
+# between rows until it is legalized, so its row is the nearest one.
+set rows [dict create]
+foreach inst [$block getInsts] {
+    if {![string match *__decap_* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set first_row [lindex [$block getRows] 0]
+set row_height [[$first_row getSite] getHeight]
+set row_origin [lindex [$first_row getOrigin] 1]
+set removed 0
+foreach inst $changed {
+    set box [$inst getBBox]
+    set reach [expr {2 * [$box getDX] + 2000}]
+    set left [expr {[$box xMin] - $reach}]
+    set right [expr {[$box xMax] + $reach}]
+    set row [expr {$row_origin + round(double([$box yMin] - $row_origin) / $row_height) * $row_height}]
+    foreach y [list [expr {$row - $row_height}] $row [expr {$row + $row_height}]] {
+        if {![dict exists $rows $y]} continue
+        set kept {}
+        foreach decap [dict get $rows $y] {
+            lassign $decap x0 x1 cell
+            if {$x1 > $left && $x0 < $right} {
+                odb::dbInst_destroy $cell
+                incr removed
+            } else {
+                lappend kept $decap
+            }
+        }
+        dict set rows $y $kept
+    }
+}
+puts "$removed decap cells taken out beside [llength $changed] new or resized cells"
+
+# Only new and resized cells are legalized. Every other cell is locked while detailed placement
+# runs, so that its wires stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
 detailed_placement
@@ -77,8 +157,19 @@ set torn [dict size $rerouted]
 puts "[llength $changed] new or resized cells, $torn nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
+# The detailed route then starts again from the guides on every net. An incremental detailed
+# route of the changed nets alone converged slowly on this block (run E2: 2,337 violations
+# after ten passes, run E3: 22,911 after the first), while R5's route from the same global
+# route ended clean.
 set route_args [list -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
 if {$torn} {
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+    puts "wires of $cleared nets taken out"
     detailed_route {*}$route_args
     set rounds 0
     set antenna_nets [check_antennas]
@@ -97,6 +188,7 @@ set markers [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
 set routed [design_is_routed -verbose]
 set summary [open $reports/eco.txt w]
 puts $summary "new or resized cells  [llength $changed]"
+puts $summary "decaps taken out      $removed"
 puts $summary "nets routed again     $torn"
 puts $summary "DRC markers           $markers"
 puts $summary "antenna nets          $antenna_nets"
