@@ -28,9 +28,9 @@ foreach inst [$block getInsts] {
 }
 
 # output port buffers
-# Outputs that the placement left on their registers get a buffer at the pin, since the
-# block's ports must meet logic only through a buffer. Outputs already driven by a buffer are
-# held by dont_touch, so that buffer_ports passes them over.
+# Outputs that the placement left on their registers get a buffer, since the block's ports must
+# meet logic only through a buffer. Outputs already driven by a buffer are held by dont_touch,
+# so that buffer_ports passes them over.
 global_route -start_incremental
 set buffered {}
 foreach bterm [$block getBTerms] {
@@ -49,6 +49,27 @@ if {[llength $buffered]} {
 buffer_ports -outputs -buffer_cell sky130_fd_sc_hd__buf_2
 if {[llength $buffered]} {
     unset_dont_touch $buffered
+}
+
+# buffer_ports puts each buffer on its pin. It is moved beside its register instead, so that it
+# drives the wire to the pin. In run E3b a register 200 um from its pin left a met3 side-area
+# ratio of 479 against 400 at the input of the buffer on the pin, which the diode rounds did
+# not mend.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+    foreach term [$net getITerms] {
+        set buffer [$term getInst]
+        if {![$term isOutputSignal] || [dict exists $before [$buffer getName]]} continue
+        foreach input [$buffer getITerms] {
+            if {![$input isInputSignal]} continue
+            foreach source [[$input getNet] getITerms] {
+                if {[$source isOutputSignal]} {
+                    $buffer setLocation {*}[[$source getInst] getLocation]
+                }
+            }
+        }
+    }
 }
 
 # repair
