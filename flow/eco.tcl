@@ -15,6 +15,11 @@ open_design $::env(STAGE_DIR)/route.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Placement estimates go in first, for the nets that the repair creates or changes. Every net
+# of the route then takes its extracted parasitics from the SPEF. Without the estimates, new
+# nets were timed on wire-load models (EST-0027), and in run E3b repair_design left buf_1 fanout
+# buffers on 16 loads that reached 346 fF and 6.3 ns of slew once routed.
+estimate_parasitics -placement
 read_spef -corner slow $::env(STAGE_DIR)/eco_$::env(SLOW_CORNER).spef
 read_spef -corner fast $::env(STAGE_DIR)/eco_$::env(FAST_CORNER).spef
 source $::env(FLOW_DIR)/timing_summary.tcl
@@ -74,6 +79,12 @@ foreach bterm [$block getBTerms] {
 
 # repair
 # Margins are small here: these are sign-off's parasitics, and only the rerouted nets change.
+# The resizer counts antenna diodes as loads and sign-off does not: on R5, wire48/X drove 36
+# pins as the resizer counts them and 1 as sign-off does, and each of the 29 nets over the
+# fanout limit carried diodes. In run E3b repair_design split such nets with buf_1 fanout
+# buffers on 16 loads, which reached 346 fF and 6.3 ns of slew once routed. The fanout limit is
+# lifted for this repair, so that slew and capacitance alone decide it.
+set_max_fanout 1000 [current_design]
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
