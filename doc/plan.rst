@@ -758,15 +758,23 @@ Clock tree    1.15 ns       placement-style wires on the real tree, 0.73 ns more
                             than global route at the median
 Placement     1.60 ns       ideal clocks and Steiner wires, 1.18 ns more optimistic than
                             global route at the median
-ECO           0.05 ns       sign-off's own extraction at ss and ff, so only the wires of the
-                            nets that the ECO routes again are new
+ECO           0.05 ns       sign-off's own extraction at ss and ff; every net is routed again,
+                            but from the same global route (wire length 6.73 m after the
+                            ECO in E3b against 6.77 m on R5)
 ============  ============  ===================================================================
 
 The ECO stage works on the detailed route. It extracts the block at ss and ff as sign-off does,
-one corner in each session, repairs slew, capacitance, setup and hold on those parasitics, and
-legalizes only the new and resized cells with every other cell locked. The nets on a new,
-resized or moved cell lose their wires and are routed again, with antenna repair, and the rest
-of the route stays as it was.
+one corner in each session, and reads the placement estimates first, so that nets which the
+repair creates or changes are estimated while every other net keeps its extracted parasitics.
+It buffers each output that leaves the block straight from a register, with the buffer beside
+the register, repairs slew, capacitance, setup and hold on those parasitics, and repairs hold
+again with the shift SDC for the ``scan_in`` paths. The fanout limit is lifted for its repair,
+because the resizer counts antenna diodes as loads and sign-off does not. Decap cells beside
+each new or resized cell are taken out, and only those cells are legalized, with every other
+cell locked. The global route is updated for the changed nets, and then every net is routed
+again from the guides, with antenna repair. An incremental detailed route of the changed nets
+alone converged far more slowly on this block (runs E2 and E3), while the full route from the
+guides ended clean in about an hour (E3b).
 
 Figures outside sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~
