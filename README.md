@@ -19,7 +19,8 @@ and routes every net again. It ended in SIGNOFF FAIL with 25 checks passed: hold
 at every corner and in shift but for 0.014 ns at tt, every port meets a buffer and the hand-off
 views pass their check, but setup misses by 1.336 ns, 1,477 pins miss the slew limit and one
 net breaks an antenna rule. Those three come from cells that the ECO stage itself added, and
-3fd7400 and 7c398f7 change the stage for them, not yet run to sign-off. Routing, DRC with the
+3fd7400 and 7c398f7 change the stage for them, and 11690f3 raises the shift pass's hold
+margin for tt, none of them yet run to sign-off. Routing, DRC with the
 kit's deck, LVS, the clock trees and IR drop pass on both. The placed cells (106,554 against at
 most 104,500) and both correlation figures miss. `runs/README.rst` holds the runs, and
 `signoff/pending` the open items.
