@@ -380,7 +380,7 @@ own-views: own-start
 		--cell-lef $(SC_LEF) --cell-lib-dir $(CELL_LIB_DIR) --work $(OWN_DIR)/views --threads $(CHECK_THREADS))
 
 own-targets: own-signoff
-	$(call own_check,targets,env TARGETS_DATABASE=$(BUILD_DIR)/final.odb TARGETS_FLOORPLAN=$(BUILD_DIR)/floorplan.odb \
+	$(call own_check,targets,env TARGETS_DATABASE=$(BUILD_DIR)/final.odb TARGETS_PLACED=$(BUILD_DIR)/placed.odb TARGETS_FLOORPLAN=$(BUILD_DIR)/floorplan.odb \
 		TARGETS_SIGNOFF=$(SIGNOFF_OUT) TARGETS_OUT=$(OWN_DIR)/targets.txt TARGETS_LIMITS=signoff/$(DESIGN).limits.toml \
 		openroad -no_init -exit -threads $(CHECK_THREADS) scripts/targets.tcl)
 

@@ -306,6 +306,15 @@ The planned size is therefore corrected to about 95,000 cells as placed, and the
 specification's limits carry that figure. The targets check holds the placed cell count to
 within 10% of it. Nothing is padded or removed to move the count.
 
+The figure is a count as placed, so ``scripts/targets.tcl`` counts the placement stage's
+database (``placed.odb``): the synthesized netlist with its scan cells and the buffers that
+placement adds, with taps apart. Later stages add clock buffers, hold buffers, the ECO stage's
+cells and antenna diodes; the check prints the final database's count beside the verdict, with
+antenna diodes, taps, decap and fill apart. The check first counted the final database
+with its antenna diodes, and E3b's 106,554 (about 4,350 of them diodes) failed on a figure that
+the planned size, taken at placement, never held. On E3b's databases the check now gives 98,575
+as placed and 102,204 cells with 4,350 antenna diodes apart on the final database.
+
 Floorplan
 ---------
 

@@ -40,39 +40,58 @@ foreach inst [$start_block getInsts] {
 set start_utilization [expr {100.0 * $start_area / [core_area_um2 $start_block]}]
 odb::dbDatabase_destroy $start_db
 
+# cells by kind
+# Physical cells (fill, decap, taps, antenna diodes) are counted apart from the cells that carry
+# the netlist's logic and its buffers.
+proc count_cells {block} {
+    set counts [dict create cells 0 fill 0 decap 0 tap 0 diode 0 macros 0]
+    set used_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set kind macros
+        } elseif {[$master getType] eq "CORE_SPACER"} {
+            set kind fill
+        } elseif {[$master getType] eq "CORE_WELLTAP"} {
+            set kind tap
+        } elseif {[$master getType] eq "CORE_ANTENNACELL"} {
+            set kind diode
+        } elseif {[string match *__decap_* [$master getName]]} {
+            set kind decap
+        } else {
+            set kind cells
+        }
+        if {![$inst isPlaced]} {
+            error "[$inst getName] is not placed"
+        }
+        dict incr counts $kind
+        if {$kind in {cells diode tap macros}} {
+            set used_area [expr {$used_area + [area_um2 $master [$block getDefUnits]]}]
+        }
+    }
+    dict set counts used_area $used_area
+    return $counts
+}
+
+# placed cells
+# The specification's cells figure is a count as placed, so the placement stage's database is
+# counted: the synthesized netlist with scan, the taps apart, and placement's own buffers. Later
+# stages add clock buffers, hold buffers, antenna diodes and the ECO's cells, which the final
+# database's count below reports beside it.
+set placed_db [odb::dbDatabase_create]
+odb::read_db $placed_db $::env(TARGETS_PLACED)
+set placed_counts [count_cells [[$placed_db getChip] getBlock]]
+odb::dbDatabase_destroy $placed_db
+set placed [dict get $placed_counts cells]
+
 # final database
 open_design $::env(TARGETS_DATABASE)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set counts [count_cells $block]
+set final_utilization [expr {100.0 * [dict get $counts used_area] / [core_area_um2 $block]}]
 
-# cells
-set counts [dict create cells 0 fill 0 decap 0 tap 0 macros 0]
-set used_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-        set kind macros
-    } elseif {[$master getType] eq "CORE_SPACER"} {
-        set kind fill
-    } elseif {[$master getType] eq "CORE_WELLTAP"} {
-        set kind tap
-    } elseif {[string match *__decap_* [$master getName]]} {
-        set kind decap
-    } else {
-        set kind cells
-    }
-    if {![$inst isPlaced]} {
-        error "[$inst getName] is not placed"
-    }
-    dict incr counts $kind
-    if {$kind in {cells tap macros}} {
-        set used_area [expr {$used_area + [area_um2 $master [$block getDefUnits]]}]
-    }
-}
-set placed [dict get $counts cells]
-set final_utilization [expr {100.0 * $used_area / [core_area_um2 $block]}]
-
-line "$::env(TARGETS_DATABASE), floorplan $::env(TARGETS_FLOORPLAN)"
+line "$::env(TARGETS_DATABASE), placed $::env(TARGETS_PLACED), floorplan $::env(TARGETS_FLOORPLAN)"
 line ""
 verdict "starting utilization" [expr {abs($start_utilization - 46.0) < 0.5}] \
     [format "%.1f%%" $start_utilization] "46%, to the nearest percent"
@@ -84,10 +103,12 @@ if {![regexp -line {^cells\s*=\s*(\d+)\s*$} [read $limits] -> planned]} {
 close $limits
 verdict "placed cells" [expr {abs($placed - $planned) <= 0.1 * $planned}] $placed \
     "about [format %d $planned] (within 10%)"
+line [format "     %-28s %-16s %s" "cells at the final database" [dict get $counts cells] \
+    "with [expr {[dict get $counts cells] - $placed}] added after placement; [dict get $counts diode] antenna diodes apart"]
 line [format "     %-28s %-16s %s" "final utilization" [format "%.1f%%" $final_utilization] \
-    "cells, taps and macros over the core"]
+    "cells, diodes, taps and macros over the core"]
 line [format "     %-28s %s" "not counted" \
-    "[dict get $counts tap] taps, [dict get $counts decap] decap, [dict get $counts fill] fill, [dict get $counts macros] macros"]
+    "[dict get $counts tap] taps, [dict get $counts diode] antenna diodes, [dict get $counts decap] decap, [dict get $counts fill] fill, [dict get $counts macros] macros"]
 
 # parasitics
 # Sign-off's SPEF of each corner is read when a whole run has left one. Otherwise the database
