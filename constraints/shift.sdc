@@ -32,28 +32,35 @@ set_max_fanout 16 [current_design]
 source /opt/signoff/sdc.tcl
 
 # scan ports
-# Chains are stitched per clock after placement, so each scan port is timed against both clocks.
-set scan_inputs [get_ports {scan_in*}]
+# Each port's budget counts from the mean clock arrival at its port registers, as the
+# specification's port budgets do. The stitcher gives chain 7 the out_clk registers, so scan_in[7]
+# meets out_clk registers first, and every other input meets core_clk registers. Every chain
+# ends on a core_clk register, chain 7 after its lockup latch. Each scan port first counted
+# from both clocks. In shift both clocks leave the tester together, and out_clk's
+# registers see the edge about 3 ns before core_clk's at tt, so the out_clk reference asked the
+# paths from scan_in[0] to scan_in[6] for that much hold delay into core_clk registers. Run R6
+# repaired it with five delay cells on each path (6.1 ns at ss), which then missed the
+# functional setup budget of the same ports by 1.146 ns.
+set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set scan_outputs [get_ports {scan_out*}]
-foreach clock {core_clk out_clk} {
-    set outside [at_mean_arrival $clock]
-    set_input_delay {*}$outside -max 15.0 -add_delay $scan_inputs
-    set_input_delay {*}$outside -min 0.0 -add_delay $scan_inputs
-    set_output_delay {*}$outside -max 15.0 -add_delay $scan_outputs
-    set_output_delay {*}$outside -min 0.0 -add_delay $scan_outputs
-}
+set core_outside [at_mean_arrival core_clk]
+set out_outside [at_mean_arrival out_clk]
+set_input_delay {*}$core_outside -max 15.0 $scan_inputs
+set_input_delay {*}$core_outside -min 0.0 $scan_inputs
+set_input_delay {*}$out_outside -max 15.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$out_outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$core_outside -max 15.0 $scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $scan_outputs
 
 # pixel input and encoded output
 # The functional ports keep their functional budgets, although the tester strobes none of them
 # during shift, because their registers still shift and launch onto them.
 set pixel_inputs [get_ports {pix_data* pix_valid}]
-set core_outside [at_mean_arrival core_clk]
 set_input_delay {*}$core_outside -max 5.3 $pixel_inputs
 set_input_delay {*}$core_outside -min 0.0 $pixel_inputs
 set_output_delay {*}$core_outside -max 5.3 [get_ports pix_ready]
 set_output_delay {*}$core_outside -min 0.0 [get_ports pix_ready]
 set stream_outputs [get_ports {enc_tdata* enc_tkeep* enc_tlast enc_tuser enc_tvalid}]
-set out_outside [at_mean_arrival out_clk]
 set_input_delay {*}$out_outside -max 6.4 [get_ports enc_tready]
 set_input_delay {*}$out_outside -min 0.0 [get_ports enc_tready]
 set_output_delay {*}$out_outside -max 6.4 $stream_outputs

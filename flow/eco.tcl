@@ -102,9 +102,10 @@ if {[llength [lsearch -all -inline -regexp [split $shift_log \n] {not found|no v
     error "$shift_sdc names objects that do not exist"
 }
 set_propagated_clock [all_clocks]
-# The margin is doubled here because only ss and ff are loaded: in run E3b the scan_in paths
-# met hold at both and missed it by 0.014 ns at tt. In shift their setup budget is 35 ns.
-repair_timing -hold -hold_margin [expr {2 * $::env(HOLD_MARGIN)}]
+# Only ss and ff are loaded. The one miss at tt in runs E3b and R6 was on the scan_in paths'
+# out_clk reference, which the shift SDC no longer has. Twice the margin (R6) inserted 281 hold
+# buffers, most of them on chain paths that met hold at every corner.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # new and resized cells
 set changed {}
