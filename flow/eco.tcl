@@ -85,7 +85,10 @@ foreach bterm [$block getBTerms] {
 # buffers on 16 loads, which reached 346 fF and 6.3 ns of slew once routed. The fanout limit is
 # lifted for this repair, so that slew and capacitance alone decide it.
 set_max_fanout 1000 [current_design]
-repair_design
+# The margin is the global-route stage's. Nets that the repair creates or changes are estimated
+# on their Steiner trees and routed afterwards: in run R6 the output port buffers, moved beside
+# their registers, left 1.02 to 1.44 ns of slew against the 1.0 ns limit once routed.
+repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN) -cap_margin $::env(GROUTE_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
