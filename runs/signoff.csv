@@ -10,16 +10,16 @@ caledonia_enc,bench_input_words,74525
 caledonia_enc,bench_output_bytes,72463
 caledonia_enc,bench_overlapping_pairs,19
 caledonia_enc,bench_rectangles,195
-caledonia_enc,cell_area_um2,909841
+caledonia_enc,cell_area_um2,964415
 caledonia_enc,core_area_um2,5.57357e+06
 caledonia_enc,die_area_um2,5.70302e+06
-caledonia_enc,excepted_endpoints,3970
+caledonia_enc,excepted_endpoints,4064
 caledonia_enc,exceptions,12
-caledonia_enc,hold_slack_ns,-1.08907
+caledonia_enc,hold_slack_ns,-0.026637
 caledonia_enc,max_delays_ns,13.333
 caledonia_enc,period_ns,13.333
-caledonia_enc,power_mw,96.077
-caledonia_enc,setup_slack_ns,-4.69701
-caledonia_enc,synth_cells,92364
-caledonia_enc,timed_endpoints,64227
-caledonia_enc,wire_length_um,7.0515e+06
+caledonia_enc,power_mw,99.8648
+caledonia_enc,setup_slack_ns,-1.14646
+caledonia_enc,synth_cells,93116
+caledonia_enc,timed_endpoints,65027
+caledonia_enc,wire_length_um,6.72591e+06

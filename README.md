@@ -7,50 +7,47 @@ filtered data on four deflate engines with fixed Huffman codes, and sends each r
 packet on a 64-bit AXI4-Stream at 62.5 MHz. It is one flat sky130hd level with seven SRAM
 macros, built with our own Yosys and OpenROAD flow.
 
-![Routed layout after the ECO stage, run E3b](runs/routed_e3b.png)
+![Routed layout of run R6](runs/routed_r6.png)
 
-The block is not signed off, and no release has been made. The last full pass, R5, is the
-flow of 0244076 from the clock tree C9 of 609e059 through the global route G15 to a clean
-detailed route: 0 router violations and 0 antenna nets. Taken to sign-off without the ECO
-stage, it ended in SIGNOFF FAIL with 21 checks passed, missing hold on scan paths (-0.137 ns at
-ff in func, -0.666 ns at ss in shift), 4,055 slew limits and 76 port buffers. E3b took R5's
-route through the ECO stage of 2c19e80, which buffers the outputs, repairs hold in both modes
-and routes every net again. It ended in SIGNOFF FAIL with 25 checks passed: hold is met in func
-at every corner and in shift but for 0.014 ns at tt, every port meets a buffer and the hand-off
-views pass their check, but setup misses by 1.336 ns, 1,477 pins miss the slew limit and one
-net breaks an antenna rule. Those three come from cells that the ECO stage itself added, and
-3fd7400 and 7c398f7 change the stage for them, and 11690f3 raises the shift pass's hold
-margin for tt, none of them yet run to sign-off. Routing, DRC with the
-kit's deck, LVS, the clock trees and IR drop pass on both. The placed cells (106,554 against at
-most 104,500) and both correlation figures miss. `runs/README.rst` holds the runs, and
+The block is not signed off, and no release has been made. Run R6 is `make -j 3 signoff` on a
+clean checkout with an empty build folder: it started at 3fd7400, and the checkout moved to
+11690f3 before the ECO stage and to b1d4b06 before the views, commits whose flow files differ
+only in the ECO script that the later stages read. It ended in SIGNOFF FAIL with 26 checks
+passed. Routing, DRC with the kit's deck, LVS, antennas, the clock trees, IR drop, power and the
+hand-off views pass, and so do the scan shift simulation and the four-state reset check. Setup
+misses by 1.146 ns at ss on five paths from `scan_in` into the first register of a chain, and
+hold by 0.027 ns at tt in shift on two of the same paths, both because the shift SDC timed the
+scan ports against both clocks; 835bfbb times each against its own chain's clock. 1,166 pins
+miss the slew limit at ss, on about 196 drivers whose routes detour or carry many antenna
+diodes; 5814181 repairs them with a margin in the ECO stage. Neither change has been run to
+sign-off, and both correlation figures miss. `runs/README.rst` holds the runs, and
 `signoff/pending` the open items.
 
 ## Targets
 
-Figures name their commit and run (`runs/README.rst`). E3b is R5's route through the ECO
-stage of 2c19e80, finished and signed off; R5 is the detailed route of G15 by the flow of
-0244076, finished and signed off without the ECO stage; G15 is the global route of the
-tree C9 (609e059) by the stage of d20f1c6; R3 is the earlier dirty pass of baf2601.
+Figures name their commit and run (`runs/README.rst`). R6 is the clean checkout's
+`make -j 3 signoff` described above; G15 is the global route of the tree C9 (609e059), which R6
+reproduced; R3 is the earlier dirty pass of baf2601.
 
 | Target | Statement of work | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at ss 100C 1.60 V | 13.333 ns, WNS >= 0 | -1.336 ns in sign-off after the ECO, 15 endpoints behind the ECO's fanout buffers; open. +0.693 ns before the ECO, +0.569 ns on the global route | 2c19e80 E3b; 0244076 R5; d20f1c6 G15 |
-| Output clock, setup at ss | 16.0 ns, WNS >= 0 | met in sign-off (+4.043 ns on the ECO stage's extraction of the same route) | 0244076 R5 |
-| Hold at ff -40C 1.95 V (and at ss and tt) | >= 0 | met in func at ss, tt and ff; in shift met at ss and ff, -0.014 ns at tt (2 endpoints from `scan_in[0]`); open. Before the ECO -0.137 ns at ff in func, -0.666 ns at ss in shift | 2c19e80 E3b; 0244076 R5 |
-| Engine rate (bytes per 1,000 offered cycles) | >= 1000 | 1000, resolution 1, measured from the ports | 9a2e650, bench run `workload` in the function checks; 0244076 R5 |
-| Two rectangles compressing at once | yes | yes, 19 overlapping pairs | 9a2e650, bench run `workload`; 0244076 R5 |
-| Core clock skew at ss | port registers within 500 ps of the mean | 0.306 ns over 50 port registers, mean insertion 7.590 ns (1.031 ns over all 14,922 registers, the palette's being late) | 2c19e80 E3b |
-| Output clock skew at ss | port registers within 500 ps of the mean | 0.051 ns over 152 port registers, mean insertion 3.041 ns | 2c19e80 E3b |
-| Global route | no overflow | 0 | d20f1c6 G15 |
-| Detailed route | no violations | after the ECO 0 router violations and 1 antenna net (an ECO output buffer); routing, DRC (KLayout, kit deck, density not checked) and LVS pass; open. R5 before the ECO: 0 and 0, every check passed | 2c19e80 E3b; 0244076 R5 |
-| Starting utilization | 46% | 46.2% on the frozen core of 4,721.90 x 1,180.48 um (die 4,743.66 x 1,202.24 um) | 2c19e80 E3b |
-| Placed cells | about 38,000 (statement of work); about 95,000, within 10%, in the corrected plan and the specification's limits | 106,554 on the final database after the ECO, about 4,350 of them antenna diodes (98,149 at placement, P34); open | 2c19e80 E3b; 609e059 P34 |
-| Scan chains | 8 | 8, each shifting 256 bits through on the final netlist | 2c19e80 E3b |
-| Four-state outputs after reset | none unknown | none, on the final netlist | 2c19e80 E3b, `scripts/xcheck.py` |
-| Line and branch coverage | 90% | 99.6% of lines, 99.2% of branches | 9a2e650, function checks |
-| Static IR drop | within 3% per rail | 0.063% on vccd1, 0.055% on vssd1 at 99.88 mW; estimates on the SRAMs' stated power | 2c19e80 E3b |
-| Correlation, estimated against extracted delay | 10% on 95% of nets over 100 um | 10.4% of 17,329 nets at global route with the platform's table, 12.0% with the fit on R5; open | 0244076 R5 |
-| Correlation, global-route against sign-off slack | 0.4 ns on the 1,000 worst endpoints | 504 of 1,000 (global route G15 against R5's sign-off at ss, median +0.384 ns optimistic); 213 on R3's dirty route; open | 0244076 R5 on d20f1c6 G15; baf2601 R3 |
+| Core clock, setup at ss 100C 1.60 V | 13.333 ns, WNS >= 0 | -1.146 ns on 5 of 30,605 endpoints, all from `scan_in[0..6]` through hold delay cells that the shift SDC's out_clk reference called for; open. +3.029 ns at tt | b1d4b06 R6 |
+| Output clock, setup at ss | 16.0 ns, WNS >= 0 | met in sign-off | b1d4b06 R6 |
+| Hold at ff -40C 1.95 V (and at ss and tt) | >= 0 | met in func at every corner (+0.076 ns at ff); in shift met at ss and ff, -0.027 ns at tt on 2 endpoints from `scan_in[2]`; open | b1d4b06 R6 |
+| Engine rate (bytes per 1,000 offered cycles) | >= 1000 | 1000, resolution 1, measured from the ports | 9a2e650, bench run `workload` in the function checks; b1d4b06 R6 |
+| Two rectangles compressing at once | yes | yes, 19 overlapping pairs | 9a2e650, bench run `workload`; b1d4b06 R6 |
+| Core clock skew at ss | port registers within 500 ps of the mean | 0.315 ns over 50 port registers, mean insertion 7.605 ns (1.052 ns over all 14,922 registers, the palette's being late) | b1d4b06 R6 |
+| Output clock skew at ss | port registers within 500 ps of the mean | 0.053 ns over 152 port registers, mean insertion 3.036 ns | b1d4b06 R6 |
+| Global route | no overflow | 0 | d20f1c6 G15; b1d4b06 R6 |
+| Detailed route | no violations | 0 router violations, 0 antenna nets; routing, DRC (KLayout, kit deck, density not checked) and LVS pass | b1d4b06 R6 |
+| Starting utilization | 46% | 46.2% on the frozen core of 4,721.90 x 1,180.48 um (die 4,743.66 x 1,202.24 um) | b1d4b06 R6 |
+| Placed cells | about 38,000 (statement of work); about 95,000, within 10%, in the corrected plan and the specification's limits | 98,575 as placed (the targets check of e63c73d on R6's databases); 106,784 on the final database by sign-off's count, 4,323 of them antenna diodes. R6's own targets check, which then counted the final database, failed | e63c73d on b1d4b06 R6 |
+| Scan chains | 8 | 8, each shifting 256 bits through on the final netlist | b1d4b06 R6 |
+| Four-state outputs after reset | none unknown | none, on the final netlist | b1d4b06 R6, `scripts/xcheck.py` |
+| Line and branch coverage | 90% | 99.6% of lines, 99.2% of branches | b1d4b06 R6 |
+| Static IR drop | within 3% per rail | 0.063% on vccd1, 0.055% on vssd1 at 99.86 mW; estimates on the SRAMs' stated power | b1d4b06 R6 |
+| Correlation, estimated against extracted delay | 10% on 95% of nets over 100 um | 10.4% of 17,329 nets at global route with the platform's table, 12.0% with the fit on R5; open | 0244076 R5, reproduced by R6 |
+| Correlation, global-route against sign-off slack | 0.4 ns on the 1,000 worst endpoints | 738 of 1,000 (median +0.151 ns optimistic); 504 on R5, 213 on R3's dirty route; open | b1d4b06 R6 |
 
 ## Layout of the repository
 
