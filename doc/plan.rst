@@ -779,7 +779,9 @@ It buffers each output that leaves the block straight from a register, with the 
 the register, repairs slew, capacitance, setup and hold on those parasitics, and repairs hold
 again with the shift SDC for the ``scan_in`` paths. Slew and capacitance are repaired with the
 global-route stage's 20% margin, since the nets that the repair creates or changes are estimated
-on their Steiner trees and routed afterwards. The fanout limit is lifted for its repair,
+on their Steiner trees and routed afterwards. A net that is still over the limits on the
+extracted parasitics, because its route detours far from its Steiner tree, gets a ``buf_8``
+beside its driver, or halfway to loads more than 300 um away. The fanout limit is lifted for its repair,
 because the resizer counts antenna diodes as loads and sign-off does not. Decap cells beside
 each new or resized cell are taken out, and only those cells are legalized, with every other
 cell locked. The global route is updated for the changed nets, and then every net is routed

@@ -89,6 +89,127 @@ set_max_fanout 1000 [current_design]
 # on their Steiner trees and routed afterwards: in run R6 the output port buffers, moved beside
 # their registers, left 1.02 to 1.44 ns of slew against the 1.0 ns limit once routed.
 repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN) -cap_margin $::env(GROUTE_SLEW_MARGIN)
+
+# strong buffers on the nets that are left over the limits
+# repair_design finds a miss on the extracted parasitics but buffers along the net's Steiner
+# tree, so a net whose route detours far from its tree keeps its slew: in run R6
+# u_engine_1.cell_6803 drove 235 fF on a route of about 1.1 mm to loads 300 um away, and the
+# repeater wire4351 a route of 3.8 mm to one SCE pin 1.5 mm away. On R6's extraction 57 nets were
+# left after the repair with its margin. Each such net gets a buf_8 beside its driver, or halfway
+# to its loads when they lie more than ECO_FAR_UM away, outside the macros. Its antenna diodes
+# come off, since every net is routed again and the antenna rounds put back what the new route
+# needs.
+proc violating_nets {} {
+    tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
+    set block [ord::get_db_block]
+    set nets [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
+        set slash [string last / $name]
+        if {$slash < 0} continue
+        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        dict set nets [[$iterm getNet] getName] 1
+    }
+    return [dict keys $nets]
+}
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc in_macro {x y} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc strengthen_nets {cell far_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set master [[ord::get_db] findMaster $cell]
+    set inserted 0
+    set left {}
+    foreach name [violating_nets] {
+        set net [$block findNet $name]
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+            lappend left "$name: a port or a non-signal net"
+            continue
+        }
+        set drivers {}
+        set loads {}
+        set diodes {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                lappend drivers [$term getInst]
+            } elseif {[[[$term getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+                lappend diodes [$term getInst]
+            } else {
+                lappend loads [$term getInst]
+            }
+        }
+        if {[llength $drivers] != 1 || ![llength $loads]} {
+            lappend left "$name: [llength $drivers] drivers, [llength $loads] loads"
+            continue
+        }
+        set sta_net [get_nets -quiet $name]
+        if {[llength $sta_net] != 1} {
+            set sta_net [get_nets -quiet [string map {\[ \\\[ \] \\\]} $name]]
+        }
+        if {[llength $sta_net] != 1} {
+            lappend left "$name: not found by name in the timing graph"
+            continue
+        }
+        lassign [centre_of [lindex $drivers 0]] driver_x driver_y
+        set x 0
+        set y 0
+        foreach load $loads {
+            lassign [centre_of $load] load_x load_y
+            incr x $load_x
+            incr y $load_y
+        }
+        set x [expr {$x / [llength $loads]}]
+        set y [expr {$y / [llength $loads]}]
+        set x [expr {($x + $driver_x) / 2}]
+        set y [expr {($y + $driver_y) / 2}]
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_um * $dbu / 2 || [in_macro $x $y]} {
+            set x $driver_x
+            set y $driver_y
+        }
+        foreach diode $diodes {
+            odb::dbInst_destroy $diode
+        }
+        # insert_buffer crashed in OpenROAD 26Q2 when it had to make the names itself
+        set buffer_name eco_strong_${inserted}_
+        insert_buffer -buffer_cell $cell -net $sta_net -buffer_name $buffer_name -net_name ${buffer_name}net
+        set buffer "NULL"
+        foreach term [$net getITerms] {
+            if {[[$term getInst] getMaster] eq $master && [string match $buffer_name* [[$term getInst] getName]]} {
+                set buffer [$term getInst]
+            }
+        }
+        if {$buffer eq "NULL"} {
+            utl::error FLW 16 "the buffer inserted on $name does not drive it"
+        }
+        $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        incr inserted
+    }
+    puts "$inserted strong buffers on nets left over the limits; [llength $left] nets left as they are"
+    foreach item $left {
+        puts "  $item"
+    }
+}
+strengthen_nets sky130_fd_sc_hd__buf_8 $::env(ECO_FAR_UM)
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 

@@ -94,6 +94,11 @@ ANTENNA_NET_LIMIT = 0
 # ECO on the routed block
 # Setup slack that the repair on sign-off's parasitics must leave
 ECO_SETUP_MARGIN = 0.05
+# A net left over the slew or capacitance limits gets its strong buffer halfway to its loads
+# when they lie farther than this from the driver (Manhattan, um), and beside the driver
+# otherwise. On R6's extraction this rule left 1 of 57 such nets over the limits, as the
+# placement estimate times the new nets.
+ECO_FAR_UM = 300
 
 # finish
 FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
