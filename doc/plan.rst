@@ -618,21 +618,23 @@ for signal nets and one for clock nets. Global routing gives each layer and via 
 along the routed guides. The statement of work holds these estimates to two figures, one on the
 RC and one on the slack that it predicts, and sets a setup margin for each stage.
 
-Both figures on the first clean route, R5 (the flow of 0244076, ``make -j 3 signoff`` without
-the ECO stage), and on the earlier dirty pass R3 (baf2601) are:
+Both figures on the clean checkout's run R6 (``make -j 3 signoff``, flow of b1d4b06), on the
+first clean route R5 (the flow of 0244076, without the ECO stage) and on the earlier dirty pass
+R3 (baf2601) are:
 
-============================  ==================================  =====================  ====================
-Figure                        Requirement                         R5                     R3
-============================  ==================================  =====================  ====================
-RC correlation                95% of nets over 100 um within 10%  10.4% of 17,329 nets   9.5% of 16,996 nets
-                              of extracted wire delay
-Slack correlation             all of the 1,000 worst endpoints    504 of 1,000           213 of 1,000
+============================  ==================================  ===============  ===============  ===============
+Figure                        Requirement                         R6               R5               R3
+============================  ==================================  ===============  ===============  ===============
+RC correlation                95% of nets over 100 um within 10%  10.4% of 17,329  10.4% of 17,329  9.5% of 16,996
+                              of extracted wire delay             nets             nets             nets
+Slack correlation             all of the 1,000 worst endpoints    738 of 1,000     504 of 1,000     213 of 1,000
                               within 0.4 ns of sign-off slack
-============================  ==================================  =====================  ====================
+============================  ==================================  ===============  ===============  ===============
 
 Both fail. On R3 the route detoured round 40,782 of global-route overflow. R5's route is
-clean, and the RC figure barely moves, so the estimates themselves miss and not the route.
-Both stay open items of the sign-off configuration.
+clean, and the RC figure barely moves, so the estimates themselves miss and not the route. R6
+reproduced R5's route, so its RC figure is R5's; its slack figure is judged against a sign-off
+that includes the ECO stage's cells. Both stay open items of the sign-off configuration.
 
 RC correlation
 ~~~~~~~~~~~~~~
@@ -719,7 +721,9 @@ budgets' reference registers are chosen on wired clocks.
 The slack compared is the setup slack at ss of each endpoint, as the stage's slack minus
 sign-off's, so a positive difference means that the stage was optimistic. The requirement is
 every one of the 1,000 within 0.4 ns, so the figure is the count within 0.4 ns, and the median
-and the tails are reported beside it. On R3 (G5's database against the sign-off run of R3, whose
+and the tails are reported beside it. On R6 the count is 738, with a median of +0.151 ns, a
+least difference of -1.586 ns and a largest of +2.368 ns, at the ``scan_in[6]`` path whose ECO
+delay cells the global route did not have. On R3 (G5's database against the sign-off run of R3, whose
 worst 1,000 endpoints run from -4.697 to +3.487 ns) the count is 213, with a median of +0.694
 ns, a least difference of -0.515 ns and a largest of +2.442 ns, at the palette's ``read_color``
 registers. Global route reads more slack than sign-off at most endpoints, on a route that

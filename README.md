@@ -49,6 +49,17 @@ reproduced; R3 is the earlier dirty pass of baf2601.
 | Correlation, estimated against extracted delay | 10% on 95% of nets over 100 um | 10.4% of 17,329 nets at global route with the platform's table, 12.0% with the fit on R5; open | 0244076 R5, reproduced by R6 |
 | Correlation, global-route against sign-off slack | 0.4 ns on the 1,000 worst endpoints | 738 of 1,000 (median +0.151 ns optimistic); 504 on R5, 213 on R3's dirty route; open | b1d4b06 R6 |
 
+## Release
+
+No release has been made, and 1.0 is not released. R6 is the first `make -j 3 signoff` from an
+empty build folder on a clean checkout, and its misses on setup and hold at the scan inputs have
+a fix at their cause (835bfbb) that no run has yet taken to sign-off, so closure has not ended.
+The slew misses have two changes in the ECO stage (5814181, 1ac03c5), also not yet routed. The
+release is to come from a clean checkout's `make -j 3 signoff` on the commit that carries them,
+followed by `signoff run signoff/caledonia_enc.toml --release`; until then a user can rely on
+the figures of R6 in the table above, on the hand-off views that `make views` builds (their
+check passed all 43 items on R6), and on the integration notes in `doc/integration.rst`.
+
 ## Layout of the repository
 
 | Folder | Contents |
