@@ -72,7 +72,10 @@ fails:
 
 On R6's views the check passes all 43 items. The worst setup slack is +0.050 ns at
 ``scan_in[6]`` at ss in ``func``, where the block's own sign-off reads -1.146 ns on the same
-port; the cause of that difference has not been found. The worst hold slack is +0.225 ns at
+port. Read from the two reports, about 0.75 ns of the difference is the 5% derate: flat sign-off
+takes the port's reference clock path late (7.605 ns of mean insertion becomes 7.985 ns) and
+the 7.44 ns of data path late, while the model and the view's SDC carry no derate. The rest has
+not been traced. The worst hold slack is +0.225 ns at
 ``pix_ready`` at ff. On R5's views it had passed 41, missing hold on ``scan_in`` in ``shift`` at
 tt and ff, and on R3's views 42, failing on ``enc_tready`` at ss in ``func``, which is now
 buffered at its pin. It also failed as intended on each of these copies
