@@ -19,8 +19,10 @@ misses by 1.146 ns at ss on five paths from `scan_in` into the first register of
 hold by 0.027 ns at tt in shift on two of the same paths, both because the shift SDC timed the
 scan ports against both clocks; 835bfbb times each against its own chain's clock. 1,166 pins
 miss the slew limit at ss, on about 196 drivers whose routes detour or carry many antenna
-diodes; 5814181 repairs them with a margin in the ECO stage. Neither change has been run to
-sign-off, and both correlation figures miss. `runs/README.rst` holds the runs, and
+diodes; 5814181 and 1ac03c5 repair them in the ECO stage. Neither change has been run to
+sign-off. R7, a clean checkout of 835bfbb, reached a detailed route with no router violation
+and global-route setup of +1.241 ns (R6: +0.569 ns), but its detailed-route stage stopped on one
+antenna net that its repair rounds pass over. Both correlation figures miss. `runs/README.rst` holds the runs, and
 `signoff/pending` the open items.
 
 ## Targets
