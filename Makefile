@@ -208,8 +208,8 @@ export ECO_SETUP_MARGIN ECO_FAR_UM SLOW_CORNER FAST_CORNER DECAP_CELLS DECAP_TAR
 export VIEW_MODES EXTRACTION_RULES_DIR CUT_RESISTANCE_LEF
 
 # stage inputs
-DROUTE_INPUTS := $(FLOW_DIR)/droute.tcl $(BUILD_DIR)/groute.odb $(BUILD_DIR)/groute.guide $(OPENROAD_COMMON)
-ECO_INPUTS := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/timing_summary.tcl constraints/shift.sdc $(BUILD_DIR)/route.odb $(OPENROAD_COMMON) \
+DROUTE_INPUTS := $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/antennas.tcl $(BUILD_DIR)/groute.odb $(BUILD_DIR)/groute.guide $(OPENROAD_COMMON)
+ECO_INPUTS := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/antennas.tcl $(FLOW_DIR)/timing_summary.tcl constraints/shift.sdc $(BUILD_DIR)/route.odb $(OPENROAD_COMMON) \
 	$(foreach rules,max min,$(EXTRACTION_RULES_DIR)/rules.openrcx.sky130A.$(rules).calibre) $(CUT_RESISTANCE_LEF)
 FINISH_INPUTS := $(FLOW_DIR)/finish.tcl $(BUILD_DIR)/eco.odb $(OPENROAD_COMMON)
 GDS_INPUTS := $(FLOW_DIR)/gds.py $(BUILD_DIR)/final.def $(KLAYOUT_TECH) $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS) \

@@ -1,5 +1,6 @@
 # Detailed route: decap, routing, antenna repair
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/antennas.tcl
 set ::clock_tree_built 1
 open_design $::env(STAGE_DIR)/groute.odb
 set_propagated_clock [all_clocks]
@@ -25,26 +26,13 @@ set route_args [list -output_drc $reports/route_drc.rpt -droute_end_iter $::env(
 detailed_route {*}$route_args
 
 # antennas
-# Each round of diodes costs another incremental detailed route, so the rounds are limited and
-# end once a round leaves as many nets as before. The routed database is kept when a round
-# fails, for instance when a diode finds no free site.
-set rounds 0
-set antenna_nets [check_antennas]
+# The routed database is kept when a round fails, for instance when a diode finds no free site.
 set failed [catch {
-    while {$antenna_nets && $rounds < $::env(ANTENNA_ROUNDS)} {
-        repair_antennas sky130_fd_sc_hd__diode_2
-        detailed_route {*}$route_args
-        incr rounds
-        set before $antenna_nets
-        set antenna_nets [check_antennas]
-        if {$antenna_nets >= $before} {
-            break
-        }
-    }
+    lassign [repair_route_antennas $route_args $reports/route_antenna_left.rpt] rounds antenna_nets
 } message]
 if {$failed} {
     write_db $::env(STAGE_DIR)/route_failed.odb
-    utl::error FLW 2 "antenna repair round [expr {$rounds + 1}] failed, see route_failed.odb: $message"
+    utl::error FLW 2 "antenna repair failed, see route_failed.odb: $message"
 }
 set antenna_nets [check_antennas -report_file $reports/route_antenna.rpt]
 

@@ -1,5 +1,6 @@
 # ECO: electrical, setup and hold repair on the extracted route, then incremental routing
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/antennas.tcl
 set ::clock_tree_built 1
 set reports $::env(REPORT_DIR)
 
@@ -330,14 +331,7 @@ if {$torn} {
     }
     puts "wires of $cleared nets taken out"
     detailed_route {*}$route_args
-    set rounds 0
-    set antenna_nets [check_antennas]
-    while {$antenna_nets && $rounds < $::env(ANTENNA_ROUNDS)} {
-        repair_antennas sky130_fd_sc_hd__diode_2
-        detailed_route {*}$route_args
-        incr rounds
-        set antenna_nets [check_antennas]
-    }
+    repair_route_antennas $route_args $reports/eco_antenna_left.rpt
 }
 set antenna_nets [check_antennas -report_file $reports/eco_antenna.rpt]
 
