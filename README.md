@@ -21,8 +21,10 @@ scan ports against both clocks; 835bfbb times each against its own chain's clock
 miss the slew limit at ss, on about 196 drivers whose routes detour or carry many antenna
 diodes; 5814181 and 1ac03c5 repair them in the ECO stage. Neither change has been run to
 sign-off. R7, a clean checkout of 835bfbb, reached a detailed route with no router violation
-and global-route setup of +1.241 ns (R6: +0.569 ns), but its detailed-route stage stopped on one
-antenna net that its repair rounds pass over. Both correlation figures miss. `runs/README.rst` holds the runs, and
+and global-route setup of +1.241 ns (R6: +0.569 ns), and its detailed-route stage stopped on one
+antenna net that the diode rounds pass over. With 8ccd480, which routes such a net again with
+its runs on the violated layer lifted two layers, R7's detailed route ended with 0 router
+violations and 0 antenna nets, and the run goes on through the ECO stage. Both correlation figures miss. `runs/README.rst` holds the runs, and
 `signoff/pending` the open items.
 
 ## Targets
