@@ -33,11 +33,21 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# incremental global route
+# The incremental global route takes the global-route stage's layers and adjustments. Without
+# them, in R7's first ECO, the guides came back with 46% less met4 and 22% less met3 than the
+# route's, and the detailed route began with 157,282 violations (101,161 met1 shorts) where R6's
+# ECO began with 74,028.
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
 # output port buffers
 # Outputs that the placement left on their registers get a buffer, since the block's ports must
 # meet logic only through a buffer. Outputs already driven by a buffer are held by dont_touch,
 # so that buffer_ports passes them over.
-global_route -start_incremental
 set buffered {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
