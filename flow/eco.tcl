@@ -34,14 +34,6 @@ foreach inst [$block getInsts] {
 }
 
 # incremental global route
-# The incremental global route takes the global-route stage's layers and adjustments. Without
-# them, in R7's first ECO, the guides came back with 46% less met4 and 22% less met3 than the
-# route's, and the detailed route began with 157,282 violations (101,161 met1 shorts) where R6's
-# ECO began with 74,028.
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
 global_route -start_incremental
 
 # output port buffers
@@ -62,15 +54,16 @@ foreach bterm [$block getBTerms] {
 if {[llength $buffered]} {
     set_dont_touch $buffered
 }
-buffer_ports -outputs -buffer_cell sky130_fd_sc_hd__buf_2
+buffer_ports -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 if {[llength $buffered]} {
     unset_dont_touch $buffered
 }
 
 # buffer_ports puts each buffer on its pin. It is moved beside its register instead, so that it
-# drives the wire to the pin. In run E3b a register 200 um from its pin left a met3 side-area
-# ratio of 479 against 400 at the input of the buffer on the pin, which the diode rounds did
-# not mend.
+# drives the wire to the pin. A buf_2 there left 1.02 to 1.44 ns of slew against the 1.0 ns
+# limit once routed (run R6), so the buffers are buf_4. In run E3b a register 200 um from its
+# pin left a met3 side-area ratio of 479 against 400 at the input of the buffer on the pin, which
+# the diode rounds did not mend.
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
@@ -96,18 +89,19 @@ foreach bterm [$block getBTerms] {
 # buffers on 16 loads, which reached 346 fF and 6.3 ns of slew once routed. The fanout limit is
 # lifted for this repair, so that slew and capacitance alone decide it.
 set_max_fanout 1000 [current_design]
-# The margin is the global-route stage's. Nets that the repair creates or changes are estimated
-# on their Steiner trees and routed afterwards: in run R6 the output port buffers, moved beside
-# their registers, left 1.02 to 1.44 ns of slew against the 1.0 ns limit once routed.
-repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN) -cap_margin $::env(GROUTE_SLEW_MARGIN)
+# No margin is given. With the global-route stage's 20% (R7's first ECO), 2,875 cells were new
+# or resized, and the incremental global route that followed rerouted nets far beyond them: the
+# guides came back with 46% less met4, and the detailed route had 54,808 violations after four
+# passes (R6's ECO: 7,121). The nets that stay over a limit get strong buffers below.
+repair_design
 
 # strong buffers on the nets that are left over the limits
 # repair_design finds a miss on the extracted parasitics but buffers along the net's Steiner
 # tree, so a net whose route detours far from its tree keeps its slew: in run R6
 # u_engine_1.cell_6803 drove 235 fF on a route of about 1.1 mm to loads 300 um away, and the
 # repeater wire4351 a route of 3.8 mm to one SCE pin 1.5 mm away. On R6's extraction 57 nets were
-# left after the repair with its margin. Each such net gets a buf_8 beside its driver, or halfway
-# to its loads when they lie more than ECO_FAR_UM away, outside the macros. Its antenna diodes
+# left after the repair with a 20% margin, and 135 on R7's without one. Each such net gets a
+# buf_8 beside its driver, or halfway to its loads when they lie more than ECO_FAR_UM away, outside the macros. Its antenna diodes
 # come off, since every net is routed again and the antenna rounds put back what the new route
 # needs.
 proc violating_nets {} {
