@@ -19,12 +19,15 @@ misses by 1.146 ns at ss on five paths from `scan_in` into the first register of
 hold by 0.027 ns at tt in shift on two of the same paths, both because the shift SDC timed the
 scan ports against both clocks; 835bfbb times each against its own chain's clock. 1,166 pins
 miss the slew limit at ss, on about 196 drivers whose routes detour or carry many antenna
-diodes; 5814181 and 1ac03c5 repair them in the ECO stage. Neither change has been run to
+diodes; the ECO stage now repairs them (1ac03c5, 0dffa92), but no run has yet taken that to
 sign-off. R7, a clean checkout of 835bfbb, reached a detailed route with no router violation
 and global-route setup of +1.241 ns (R6: +0.569 ns), and its detailed-route stage stopped on one
 antenna net that the diode rounds pass over. With 8ccd480, which routes such a net again with
 its runs on the violated layer lifted two layers, R7's detailed route ended with 0 router
-violations and 0 antenna nets, and the run goes on through the ECO stage. Both correlation figures miss. `runs/README.rst` holds the runs, and
+violations and 0 antenna nets. Its first ECO did not converge, because the 20% slew margin of
+5814181 changed so many cells that the incremental global route rerouted much of the block;
+0dffa92 repairs without the margin, with buf_4 output buffers and strong buffers on the nets
+left over a limit, and R7's ECO runs again with it. Both correlation figures miss. `runs/README.rst` holds the runs, and
 `signoff/pending` the open items.
 
 ## Targets
@@ -58,7 +61,7 @@ reproduced; R3 is the earlier dirty pass of baf2601.
 No release has been made, and 1.0 is not released. R6 is the first `make -j 3 signoff` from an
 empty build folder on a clean checkout, and its misses on setup and hold at the scan inputs have
 a fix at their cause (835bfbb) that no run has yet taken to sign-off, so closure has not ended.
-The slew misses have two changes in the ECO stage (5814181, 1ac03c5), also not yet routed. The
+The slew misses have their changes in the ECO stage (1ac03c5, 0dffa92), also not yet routed. The
 release is to come from a clean checkout's `make -j 3 signoff` on the commit that carries them,
 followed by `signoff run signoff/caledonia_enc.toml --release`; until then a user can rely on
 the figures of R6 in the table above, on the hand-off views that `make views` builds (their
