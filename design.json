@@ -6,6 +6,7 @@
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_handshake.sv",
     "rtl/config_regs.sv",
     "rtl/pixel_in.sv",
     "rtl/color_palette.sv",

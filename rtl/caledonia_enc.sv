@@ -28,6 +28,8 @@ module caledonia_enc #(
     logic datapath_rst_n;
     logic out_rst_n_sync;
     logic fifo_read_rst_n;
+    logic fifo_write_rst_n;
+    logic fifo_write_open;
     logic both_rst_n;
 
     // Input and configuration
@@ -158,13 +160,6 @@ module caledonia_enc #(
         .rst_out_n (core_rst_n_sync)
     );
 
-    reset_sync u_datapath_reset (
-        .clk       (core_clk),
-        .rst_in_n  (both_rst_n),
-        .test_mode (test_mode),
-        .rst_out_n (datapath_rst_n)
-    );
-
     reset_sync u_out_reset (
         .clk       (out_clk),
         .rst_in_n  (out_rst_n),
@@ -172,11 +167,17 @@ module caledonia_enc #(
         .rst_out_n (out_rst_n_sync)
     );
 
-    reset_sync u_fifo_read_reset (
-        .clk       (out_clk),
-        .rst_in_n  (both_rst_n),
-        .test_mode (test_mode),
-        .rst_out_n (fifo_read_rst_n)
+    reset_handshake u_reset_handshake (
+        .core_clk         (core_clk),
+        .core_rst_n       (core_rst_n_sync),
+        .out_clk          (out_clk),
+        .out_rst_n        (out_rst_n_sync),
+        .test_mode        (test_mode),
+        .both_rst_n       (both_rst_n),
+        .datapath_rst_n   (datapath_rst_n),
+        .fifo_write_rst_n (fifo_write_rst_n),
+        .fifo_write_open  (fifo_write_open),
+        .fifo_read_rst_n  (fifo_read_rst_n)
     );
 
     // Input and configuration
@@ -569,7 +570,8 @@ module caledonia_enc #(
 
     output_fifo u_output_fifo (
         .write_clk   (core_clk),
-        .write_rst_n (datapath_rst_n),
+        .write_rst_n (fifo_write_rst_n),
+        .write_open  (fifo_write_open),
         .write_valid (fifo_write_valid),
         .write_ready (fifo_write_ready),
         .write_data  (fifo_write_data),
@@ -583,6 +585,12 @@ module caledonia_enc #(
         .read_keep   (fifo_read_keep),
         .read_last   (fifo_read_last)
     );
+
+    // The FIFO's read side changes only at out_clk edges, apart from the output reset
+    always @(fifo_read_rst_n or fifo_read_valid) begin
+        if (!test_mode && out_rst_n)
+            assert (out_clk) else $error("FIFO read side changed between out_clk edges");
+    end
 
     enc_out u_enc_out (
         .clk             (out_clk),

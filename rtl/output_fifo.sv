@@ -1,10 +1,11 @@
 // Output FIFO from the formatter (core_clk) to enc_out (out_clk)
 // Sixteen beats held in flops, with Gray-coded pointers that cross through two-flop
-// synchronizers. The write side is reset with the data path and the read side by its own
-// out_clk reset, which asserts together with it, so a reset empties both sides at once.
+// synchronizers. Each side's reset comes from the reset handshake, which clears the write
+// pointer only while the read side is held, and write_open stays low until both sides run.
 module output_fifo (
     input  logic        write_clk,
     input  logic        write_rst_n,
+    input  logic        write_open,
     input  logic        write_valid,
     output logic        write_ready,
     input  logic [63:0] write_data,
@@ -35,7 +36,7 @@ module output_fifo (
     logic       read;
 
     // Write side
-    assign write_ready = write_pointer_gray != {~read_pointer_synced[4:3], read_pointer_synced[2:0]};
+    assign write_ready = write_open && (write_pointer_gray != {~read_pointer_synced[4:3], read_pointer_synced[2:0]});
     assign write = write_valid && write_ready;
     assign write_pointer_next = write_pointer + 5'd1;
 

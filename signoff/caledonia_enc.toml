@@ -85,6 +85,13 @@ Synthesis merges the top bit of the read pointer's Gray and binary registers, an
 write pointer's Gray register after the synchronizer input it drives"""
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_handshake.flush_request", "u_reset_handshake.read_held", "u_reset_handshake.read_armed"]
+to = ["u_reset_handshake.u_request_sync.stage1", "u_reset_handshake.u_read_state_sync.stage1"]
+reason = """reset handshake between the domains: the core's request and the output side's two \
+answer bits, each through sync_2ff into the other clock. The answer bits change one at a time"""
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_output_fifo.entry"]
 reason = """FIFO words are written on core_clk and read on out_clk only after the write pointer, \
@@ -95,7 +102,8 @@ scheme = "reset"
 from = ["core_rst_n", "out_rst_n"]
 modes = ["func"]
 reason = """both reset pins are asserted asynchronously and reach only the reset_sync chains, \
-which release each domain two edges later"""
+which release each domain two edges later. The other domain sees a reset only through the \
+reset handshake's synchronizers"""
 
 [[crossing]]
 scheme = "other"

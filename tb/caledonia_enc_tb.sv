@@ -118,6 +118,7 @@ module caledonia_enc_tb;
     bit     core_reset_seen = 1'b0;
     bit     datapath_reset_seen = 1'b0;
     longint ready_deadline = -1;
+    realtime core_edge_ns = -1.0;
     rect_record_t records [$];
 
     // Output side state
@@ -356,8 +357,8 @@ module caledonia_enc_tb;
         end
 
         // pix_ready low while the core or the data path is in reset, which in test mode ends at
-        // the pin's release
-        in_reset = core_low_edges >= 2 || out_low_core_edges >= 2
+        // the pin's release. An output reset reaches the input within four core_clk cycles.
+        in_reset = core_low_edges >= 2 || out_low_core_edges >= (test_mode ? 2 : 5)
                 || (!test_mode && core_reset_seen && core_high_edges >= 1 && core_high_edges <= 2)
                 || (!test_mode && datapath_reset_seen && out_high_core_edges >= 1 && out_high_core_edges <= 2);
         if (core_cycle > 2 && $isunknown(pix_ready))
@@ -365,14 +366,15 @@ module caledonia_enc_tb;
         if (in_reset && pix_ready !== 1'b0)
             fail("pix_ready high while the core or the data path is in reset");
 
-        // pix_ready rises within four cycles of the reset ending
+        // pix_ready rises within five out_clk cycles and nine core_clk cycles of the reset
+        // ending, or four core_clk cycles in test mode
         if (core_rst_n && out_rst_n && (core_high_edges == 1 || out_high_core_edges == 1))
-            ready_deadline = core_cycle + 6;
+            ready_deadline = core_cycle + ready_cycles();
         if (ready_deadline >= 0) begin
             if (pix_ready === 1'b1)
                 ready_deadline = -1;
             else if (core_cycle >= ready_deadline) begin
-                fail("pix_ready still low four cycles after the reset ended");
+                fail("pix_ready still low after the reset ended");
                 ready_deadline = -1;
             end
         end
@@ -398,6 +400,23 @@ module caledonia_enc_tb;
             $finish;
         end
     end
+
+    // pix_ready comes from a core_clk register, so outside test mode it changes only at a rising
+    // edge of core_clk or when core_rst_n asserts. A frame reader that uses its whole budget has
+    // already seen the old level at the next edge.
+    always @(posedge core_clk)
+        core_edge_ns = $realtime;
+
+    always @(pix_ready) begin
+        if (!test_mode && core_rst_n === 1'b1 && $realtime != core_edge_ns)
+            fail($sformatf("pix_ready changed to %b between core_clk edges", pix_ready));
+    end
+
+    function automatic int ready_cycles();
+        if (test_mode)
+            return 6;
+        return $rtoi($ceil((5.0 * OutPeriod + 9.0 * core_period) / core_period)) + 1;
+    endfunction
 
     // Output monitor: AXI4-Stream rules and packet comparison
     function automatic bit packet_matches(input int phase, input int packet);
@@ -1030,9 +1049,11 @@ module caledonia_enc_tb;
                 return;
             end
         end
-        #(0.37 * core_period);
         last_progress = core_cycle;
         if (core) begin
+            // late in an out_clk cycle, inside the setup window of its next rising edge
+            @(negedge out_clk);
+            #(OutPeriod / 2.0 - 1.6);
             core_rst_n = 1'b0;
             pix_valid = 1'b0;
             input_cut = 1'b1;
@@ -1046,6 +1067,10 @@ module caledonia_enc_tb;
             pix_valid = 1'b1;
             core_rst_n = 1'b1;
         end else begin
+            // with pix_ready high, 1.4 ns before the next core_clk edge
+            while (pix_ready !== 1'b1)
+                step();
+            #(core_period - DriveSkew - 1.4);
             out_rst_n = 1'b0;
             output_cut = 1'b1;
             parse_rect = -1;
@@ -1133,9 +1158,9 @@ module caledonia_enc_tb;
         released = core_cycle;
         last_progress = core_cycle;
 
-        // pix_ready rises within four cycles of the reset's end, and the word goes at the edge after
+        // pix_ready rises after the reset's end as above, and the word goes at the edge after
         offer(header, taken);
-        if (core_cycle - released > (test_mode ? 5 : 7))
+        if (core_cycle - released > ready_cycles() + 1)
             fail($sformatf("first word taken %0d cycles after core_rst_n rose", core_cycle - released));
         for (int k = 0; k < FillWords; k++)
             offer({8'h00, color}, taken);
