@@ -373,6 +373,9 @@ both                           as for ``core_rst_n``, with the output side reset
                                released in one cycle also count as a core reset
 =============================  ====================================================================
 
+No beat ends a packet that ``out_rst_n`` cuts, so the packet engine must be reset with
+``out_rst_n`` and drop its partial packet.
+
 What each port does during a reset and right after it:
 
 =================  ==================================================================================
@@ -400,9 +403,9 @@ Abort marker
 ~~~~~~~~~~~~
 
 A beat with ``enc_tlast`` = 1 and ``enc_tuser`` = 1 ends a packet that a core reset cut short.
-It carries no data (``enc_tkeep`` = 0), so that the packet engine can drop the whole packet. Every
-packet that ends normally has ``enc_tuser`` = 0 on its last beat, and ``enc_tuser`` is
-meaningful only with ``enc_tlast``. No beat of a lost rectangle follows the marker.
+It carries no data (``enc_tkeep`` = 0, with ``enc_tdata`` zero), so that the packet engine can
+drop the whole packet. Every packet that ends normally has ``enc_tuser`` = 0 on its last beat,
+and ``enc_tuser`` is meaningful only with ``enc_tlast``. No beat of a lost rectangle follows the marker.
 
 Scan
 ----

@@ -48,7 +48,8 @@ Clocks
 ``core_clk`` runs at up to 75 MHz (13.333 ns) with a duty cycle between 45% and 55% at the
 port. The duty cycle matters because the deflate engine compares window data that its SRAM
 gives after the falling edge. ``out_clk`` runs at up to 62.5 MHz (16.0 ns) and has no fixed
-phase relation to ``core_clk``. In scan shift both clocks run at 20 MHz.
+phase relation to ``core_clk``. Either clock may run slower or stop outside a reset. In scan
+shift both clocks run at 20 MHz.
 
 Input stream
 ------------
@@ -101,7 +102,9 @@ Address  Name                Bits    Reset    Description
                                               and one over 64 acts as 64
 0x02     ``GRADIENT_WIDTH``  [9:0]   96       Widest rectangle that may use the gradient filter. A value
                                               over 96 acts as 96
-0x03     ``STREAM_RESET``    [3:0]   --       Writing a one to bit *s* asks for a reset of zlib stream *s*
+0x03     ``STREAM_RESET``    [3:0]   --       Writing a one to bit *s* asks for a reset of zlib stream
+                                              *s*. Each write adds its requests, so two writes in one
+                                              packet ask for both
 =======  ==================  ======  =======  ===========================================================
 
 Only the bits listed are stored, and the clamp applies to them. The registers can be written
@@ -175,7 +178,8 @@ Each encoding has its usual stream: copy 0, bitmap 1, indexed palette 2, gradien
 rectangle that is not a fill takes its usual stream, unless the rectangle just before it in
 arrival order was given that same stream, in which case it takes stream 1 if its usual stream is
 0 and stream 0 otherwise. A fill rectangle is given no stream, and an uncompressed rectangle's
-stream is assigned by the same rule. The rule depends on arrival order only, and it lets two
+stream is assigned by the same rule. After a reset, the first rectangle takes its usual stream.
+The rule depends on arrival order only, and it lets two
 rectangles in the two buffers compress at once. Rectangles of one stream are compressed in
 arrival order.
 
@@ -263,8 +267,9 @@ Data                        The compressed data, or the filtered data when under
 ==========================  ============================================================================
 
 Packet bytes go out in order, eight a beat, the first in ``enc_tdata[7:0]``. Every beat but the
-last has ``enc_tkeep`` = 0xFF. The last has its low *m* bits of ``enc_tkeep`` set for its *m*
-bytes, with ``enc_tlast`` = 1 and ``enc_tuser`` = 0. Bytes above the kept ones are zero.
+last has ``enc_tkeep`` = 0xFF. The last beat of a packet that ends normally has its low *m* bits
+of ``enc_tkeep`` set for its *m* bytes, with ``enc_tlast`` = 1 and ``enc_tuser`` = 0, and its
+bytes above the kept ones are zero.
 
 For example, a 16 x 16 rectangle of one color 0x102030 gives the 4-byte packet 0x80 0x10 0x20
 0x30, one beat with ``enc_tkeep`` = 0x0F.
@@ -276,6 +281,10 @@ The input takes one word a cycle, except while a hash probe runs, while no buffe
 around resets. Each deflate engine takes one filtered byte in every cycle in which its feeder
 offers one, on any data. Two rectangles, one in each rectangle buffer, are compressed at once.
 The output side can send eight bytes in every ``out_clk`` cycle.
+
+While no buffer is free, the input takes a rectangle's header and the next two words, then
+waits. A rectangle buffer is free again once its packet's last beat has entered the 16-beat
+output FIFO.
 
 Resets
 ------
@@ -293,8 +302,8 @@ Event                              Outcome
                                    yet wholly sent is lost, since the output FIFO is emptied too.
                                    On ``enc_*``, a beat already offered stays offered until taken.
                                    If the packet is still open after it, one more beat ends it with
-                                   ``enc_tlast`` = 1, ``enc_tuser`` = 1 and ``enc_tkeep`` = 0. No
-                                   beat of a lost rectangle is sent after that
+                                   ``enc_tlast`` = 1, ``enc_tuser`` = 1, ``enc_tkeep`` = 0 and
+                                   ``enc_tdata`` zero. No beat of a lost rectangle is sent after that
 ``out_rst_n`` alone                The output side is reset and its packet in progress is dropped.
                                    The core's data path (color counter, buffers, scheduler, engines,
                                    formatter, output FIFO) is reset too, so every stream has a reset
@@ -313,6 +322,9 @@ has risen is encoded normally, with a zlib header on its stream.
 In test mode (``test_mode`` high) the reset synchronizers are bypassed, so that scan controls
 the registers' resets. Each reset pin then acts on its registers directly, and a reset ends at
 the pin's release instead of two cycles later. The outcome of each reset is as in the table above.
+
+A reset pulse may be shorter than a clock period. In test mode an ``out_rst_n`` pulse must span a
+rising edge of ``core_clk``.
 
 Shared resources
 ----------------

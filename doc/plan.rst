@@ -779,14 +779,16 @@ ECO           0.05 ns       sign-off's own extraction at ss and ff; every net is
 The ECO stage works on the detailed route. It extracts the block at ss and ff as sign-off does,
 one corner in each session, and reads the placement estimates first, so that nets which the
 repair creates or changes are estimated while every other net keeps its extracted parasitics.
-It buffers each output that leaves the block straight from a register, with the buffer beside
-the register, repairs slew, capacitance, setup and hold on those parasitics, and repairs hold
-again with the shift SDC for the ``scan_in`` paths. Slew and capacitance are repaired with the
-global-route stage's 20% margin, since the nets that the repair creates or changes are estimated
-on their Steiner trees and routed afterwards. A net that is still over the limits on the
-extracted parasitics, because its route detours far from its Steiner tree, gets a ``buf_8``
-beside its driver, or halfway to loads more than 300 um away. The fanout limit is lifted for its repair,
-because the resizer counts antenna diodes as loads and sign-off does not. Decap cells beside
+It gives each output that leaves the block straight from a register a ``buf_4`` beside the
+register, and repairs slew and capacitance on those parasitics without a margin. A margin is
+left out because the cells that it adds make the incremental global route reroute nets far
+beyond them (on R7 a 20% margin changed 2,875 cells, and the detailed route had 54,808
+violations after four passes). A net that is still over a limit, because its route detours far from its
+Steiner tree, gets a ``buf_8`` beside its driver, or halfway to loads more than 300 um away when
+that point is outside the macros, and its antenna diodes are taken off. Setup and hold are
+repaired next, and hold once more with the shift SDC for the ``scan_in`` paths. The fanout limit
+is lifted for the repair, because the resizer counts antenna diodes as loads and sign-off does
+not. Decap cells beside
 each new or resized cell are taken out, and only those cells are legalized, with every other
 cell locked. The global route is updated for the changed nets, and then every net is routed
 again from the guides, with antenna repair. An incremental detailed route of the changed nets

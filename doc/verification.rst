@@ -171,11 +171,11 @@ Known weaknesses
 
 - In test mode an ``out_rst_n`` pulse that spans no ``core_clk`` edge is missed by the input
   parser's synchronizer of the data-path reset. Capture is not a signed-off mode, and the
-  specification does not cover such a pulse.
+  interface specification (section Resets) requires such a pulse to span a rising edge of
+  ``core_clk``.
 - The race between the FIFO pointer synchronizer and the core reset request (second review,
   case 5) does not appear in RTL simulation. The outcome rests on the reset structure.
-- The sign-off's gate-level simulation has not been run yet. The four-state check fails on the
-  synthesized netlist, where ``enc_tkeep`` and ``enc_tlast`` are unknown while ``enc_tvalid`` is
-  low, and has not run on a netlist with stitched chains.
+- The sign-off's gate-level simulation has not been run yet. The four-state check passes on the
+  final netlist of R6, with its chains stitched: no control output is unknown after reset.
 - The crossings check judges structure only. Gray coding of the FIFO pointers and the
   stability of a FIFO word when it is read are not checked.
