@@ -145,10 +145,12 @@ Second review
      - A core reset alone can send a stale FIFO word as a good packet when the pointer
        synchronizer resolves before the reset request
      - high
-     - The FIFO read side is reset asynchronously by either reset, at the same moment as the
-       write pointer
-     - ``reset_core`` shows the outcome; the race itself does not appear in RTL simulation and
-       rests on the reset structure
+     - Both FIFO pointers are cleared in a four-phase reset handshake, the write pointer only
+       while the read side is held, and the read side lets go only after the write pointer is
+       clear
+     - ``reset_core`` shows the outcome, and an assertion holds the read side to ``out_clk``
+       edges in every run; the race itself does not appear in RTL simulation and rests on the
+       handshake's structure
    * - 6
      - The half-cycle match loop is closed with an ideal 50% duty cycle
      - medium

@@ -353,19 +353,23 @@ Resets
 ------
 
 Each domain has an active-low reset pin, asserted asynchronously and released through
-``reset_sync``. A reset is taken at the first clock edge after its assertion at the latest, and
-ends two cycles of its clock after the pin rises. Both pins reach both domains: ``core_rst_n``
-also resets the FIFO's read side in the ``out_clk`` domain, and ``out_rst_n`` also resets the
-core's data path in the ``core_clk`` domain. The level above must therefore keep both clocks
-running through a reset of either domain until it has ended. In test mode the synchronizers are
-bypassed and each pin acts on its registers directly, so a reset ends at the pin's release.
+``reset_sync`` two cycles of its clock after the pin rises. Both resets reach both domains, but
+each domain sees the other's reset only through a synchronized handshake, at its own clock
+edges. ``core_rst_n`` empties the FIFO's read side in the ``out_clk`` domain within four
+``out_clk`` cycles, and ``out_rst_n`` resets the core's data path in the ``core_clk`` domain
+within four ``core_clk`` cycles. Until then the other domain's port goes on as before, so
+``pix_ready`` still falls only at a ``core_clk`` edge, and a word taken while it is high is
+counted by the parser. The data path leaves reset once both sides of the FIFO have been cleared,
+so the level above must keep both clocks running through a reset of either domain until
+``pix_ready`` has risen again. In test mode the synchronizers are bypassed and each pin acts on
+the registers of both domains directly, so a reset ends at the pin's release.
 
 =============================  ====================================================================
 Reset                          Outcome
 =============================  ====================================================================
 ``core_rst_n`` alone           every core register is reset, configuration returns to its reset
                                values, every stream has a reset waiting, and every rectangle not
-                               yet wholly sent is lost with the output FIFO
+                               wholly sent when the FIFO's read side is emptied is lost with it
 ``out_rst_n`` alone            the output side and the core's data path are reset, so every
                                stream has a reset waiting and every rectangle not yet sent is lost.
                                The input parser and configuration keep their state
@@ -381,14 +385,15 @@ What each port does during a reset and right after it:
 =================  ==================================================================================
 Port               During and after a reset
 =================  ==================================================================================
-``pix_ready``      low while the core or the data path is in reset. It rises within four cycles of
-                   the end of a core reset, or of the data path leaving reset after an output
-                   reset. After a core reset the first word accepted is read as a header. After an
+``pix_ready``      low while the core or the data path is in reset. It rises within six ``out_clk``
+                   cycles and ten ``core_clk`` cycles of the end of either reset. After a core
+                   reset the first word accepted is read as a header. After an
                    output reset the parser goes on counting the rectangle or configuration packet
                    in progress, drops its pixels and keeps its register writes
-``enc_tvalid``     low while the output side is in reset. After a core reset alone, a beat already
-                   offered stays offered until it is taken, and an open packet is ended by one
-                   more beat with ``enc_tlast`` = 1, ``enc_tuser`` = 1 and ``enc_tkeep`` = 0
+``enc_tvalid``     low while the output side is in reset. After a core reset alone, beats that the
+                   FIFO holds go on for up to four ``out_clk`` cycles, a beat offered by then stays
+                   offered until it is taken, and an open packet is ended by one more beat with
+                   ``enc_tlast`` = 1, ``enc_tuser`` = 1 and ``enc_tkeep`` = 0
 ``enc_tlast``,     known from the end of a reset, as are ``pix_ready`` and ``enc_tvalid`` (the
 ``enc_tkeep``,     four-state check on the routed netlist of R3), and meaningful only with
 ``enc_tuser``      ``enc_tvalid``

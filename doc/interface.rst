@@ -291,17 +291,23 @@ Resets
 
 Each domain has its own reset. No port accepts a transfer while the logic behind it is in
 reset, so ``pix_ready`` is low while the core or the data path is in reset, and ``enc_tvalid``
-is low while the output side is in reset. A reset is taken at the first clock edge after its
-assertion at the latest, and ends two cycles of its clock after release.
+is low while the output side is in reset. A reset acts on its own domain at its assertion and
+ends two cycles of its clock after release. The other domain sees it only through a
+synchronized handshake, at one of its own clock edges. An output reset reaches the core's data
+path within four ``core_clk`` cycles of its assertion, and a core reset reaches the output FIFO's
+read side within four ``out_clk`` cycles. Until then both ports go on as before. A word that the
+input takes while ``pix_ready`` is still high is counted by the parser, and beats that the FIFO
+holds are still offered on ``enc_*``.
 
 =================================  =====================================================================
 Event                              Outcome
 =================================  =====================================================================
 ``core_rst_n`` alone               Every core register is reset. Configuration returns to its reset
                                    values and every stream has a reset waiting. Every rectangle not
-                                   yet wholly sent is lost, since the output FIFO is emptied too.
-                                   On ``enc_*``, a beat already offered stays offered until taken.
-                                   If the packet is still open after it, one more beat ends it with
+                                   wholly sent when the reset reaches the FIFO's read side is lost,
+                                   since the FIFO is emptied then. On ``enc_*``, a beat offered by
+                                   then stays offered until taken. If the packet is still open
+                                   after it, one more beat ends it with
                                    ``enc_tlast`` = 1, ``enc_tuser`` = 1, ``enc_tkeep`` = 0 and
                                    ``enc_tdata`` zero. No beat of a lost rectangle is sent after that
 ``out_rst_n`` alone                The output side is reset and its packet in progress is dropped.
@@ -314,14 +320,15 @@ Event                              Outcome
 Both at once                       As for ``core_rst_n``, with the output side reset as well
 =================================  =====================================================================
 
-After a core reset ends, ``pix_ready`` rises within four cycles, and the first word accepted is
-read as a header. After an output reset ends, ``pix_ready`` rises again within four cycles of
-the data path leaving reset. The first rectangle whose header is accepted after ``pix_ready``
-has risen is encoded normally, with a zlib header on its stream.
+The data path leaves reset once both sides of the output FIFO have been cleared. After either
+reset ends, ``pix_ready`` rises within six ``out_clk`` cycles and ten ``core_clk`` cycles, and
+after a core reset the first word accepted is read as a header. The first rectangle whose header
+is accepted after ``pix_ready`` has risen is encoded normally, with a zlib header on its stream.
 
 In test mode (``test_mode`` high) the reset synchronizers are bypassed, so that scan controls
-the registers' resets. Each reset pin then acts on its registers directly, and a reset ends at
-the pin's release instead of two cycles later. The outcome of each reset is as in the table above.
+the registers' resets. Each reset pin then acts on its registers directly, in both domains, and
+a reset ends at the pin's release instead of two cycles later. The outcome of each reset is as in
+the table above.
 
 A reset pulse may be shorter than a clock period. In test mode an ``out_rst_n`` pulse must span a
 rising edge of ``core_clk``.

@@ -21,7 +21,8 @@ both          same       50 ns (20 MHz)       0.40 / 0.05 ns                    
 ============  =========  ===================  ================================  ===========
 
 The two functional clocks are asynchronous. The only crossings are the output FIFO's Gray
-pointers, the FIFO words they qualify, and the resets. Shift mode has ``scan_en`` and
+pointers, the FIFO words they qualify, the reset handshake's request and answer bits, and the
+reset pins. Shift mode has ``scan_en`` and
 ``test_mode`` high. Capture is not a signed-off mode.
 
 ``core_clk`` is constrained with its falling edge at 7.333 ns, the latest edge that the 45% to
@@ -31,21 +32,31 @@ the shortest low phase.
 
 Each domain has an active-low reset, asserted asynchronously and released through
 ``reset_sync`` two edges later. In ``test_mode`` the synchronizer is bypassed so that the pin
-controls the registers. Four synchronized resets come out of the two pins:
+controls the registers. Four resets come out of the two pins:
 
 ==================  ========  =========================  =========================================
 Reset               Clock     Asserted by                Resets
 ==================  ========  =========================  =========================================
 core_rst_n_sync     core_clk  core_rst_n                 input parser, configuration registers
-datapath_rst_n      core_clk  core_rst_n or out_rst_n    color counter, buffers, scheduler, feeders,
-                                                         engines, formatter, FIFO write side
+datapath_rst_n      core_clk  core_rst_n or handshake    color counter, buffers, scheduler, feeders,
+                                                         engines, formatter
 out_rst_n_sync      out_clk   out_rst_n                  output stage
-fifo_read_rst_n     out_clk   core_rst_n or out_rst_n    FIFO read side
+fifo_read_rst_n     out_clk   out_rst_n or handshake     FIFO read side
 ==================  ========  =========================  =========================================
 
-The FIFO read side is reset by a core reset too, at the same moment as the write pointer,
-because its assertion is asynchronous. A stale FIFO entry can then never look valid to the
-output side, whichever of the pointer and reset synchronizers resolves first.
+A reset of one domain reaches the other only through ``reset_handshake``, so that no register
+changes between its own clock's edges except at its own reset, and the registers that sample it
+all see one value at an edge. The handshake has four phases. The core raises ``flush_request`` at a core
+reset, or when it sees the output side held without having seen the request, which is how an
+output reset shows. The request holds the data path in reset. The output side holds its FIFO
+read side in reset (``read_held``) and then marks that it has seen the request
+(``read_armed``). The core clears the FIFO write pointer while the read side is held, drops the
+request, and the read side lets go once it sees the request gone. Writes into the FIFO start
+again only when the core has seen the read side let go. Each pointer therefore changes only
+while the other side is held or, outside resets, one Gray step at a time, so a stale FIFO entry
+can never look valid, whichever synchronizer resolves first. The answer bits step through 00,
+10, 11 and 01 one bit at a time, so the core's two-bit synchronizer always reads a state of
+the sequence.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~

@@ -20,12 +20,17 @@ Run                   What it covers
                       candidates
 ``overlap``           every ordered pair of streams compressing at once, in both buffers
 ``backpressure``      random input gaps and ``enc_tready`` back-pressure
-``reset_core``        a core reset in mid-traffic, an access in the first cycle after it, a reset
-                      during a hash probe, and the test-mode bypass
-``reset_out``         an output reset in mid-traffic and the rest of the cut rectangle
+``reset_core``        a core reset in mid-traffic, late in an ``out_clk`` cycle, an access in the
+                      first cycle after it, a reset during a hash probe, and the test-mode bypass
+``reset_out``         an output reset in mid-traffic, 1.4 ns before a ``core_clk`` edge with
+                      ``pix_ready`` high, and the rest of the cut rectangle
 ``workload``          sustained screen-like content, engine rate, concurrency, input stalls
 ``random`` (2 seeds)  random mixes with configuration packets
 ====================  ============================================================================
+
+In every run the bench requires ``pix_ready`` to change only at a ``core_clk`` edge or at a
+core reset's assertion, and an assertion at the top level requires the output FIFO's read side
+to change only at ``out_clk`` edges, apart from the output reset.
 
 The engine rate is measured from the ports, since the bench cannot look inside the block. After
 the workload, a calibration pass sends rectangles one at a time whose data gives no match, so
@@ -173,9 +178,12 @@ Known weaknesses
   parser's synchronizer of the data-path reset. Capture is not a signed-off mode, and the
   interface specification (section Resets) requires such a pulse to span a rising edge of
   ``core_clk``.
-- The race between the FIFO pointer synchronizer and the core reset request (second review,
-  case 5) does not appear in RTL simulation. The outcome rests on the reset structure.
-- The sign-off's gate-level simulation has not been run yet. The four-state check passes on the
-  final netlist of R6, with its chains stitched: no control output is unknown after reset.
+- The reset handshake's synchronizers resolve in zero-delay simulation without metastability,
+  so the order in which its request and answer bits are seen across the clocks (second review,
+  case 5) is exercised only at the phases that the bench's resets happen to meet. The outcome
+  in other orders rests on the handshake's structure.
+- The four-state check passes on the final netlist of R6, with its chains stitched, and the
+  sign-off's gate-level simulation passed on the netlists of R5 and R6. Neither has run on a
+  netlist of the RTL with the reset handshake yet.
 - The crossings check judges structure only. Gray coding of the FIFO pointers and the
   stability of a FIFO word when it is read are not checked.

@@ -366,7 +366,7 @@ module caledonia_enc_tb;
         if (in_reset && pix_ready !== 1'b0)
             fail("pix_ready high while the core or the data path is in reset");
 
-        // pix_ready rises within five out_clk cycles and nine core_clk cycles of the reset
+        // pix_ready rises within six out_clk cycles and ten core_clk cycles of the reset
         // ending, or four core_clk cycles in test mode
         if (core_rst_n && out_rst_n && (core_high_edges == 1 || out_high_core_edges == 1))
             ready_deadline = core_cycle + ready_cycles();
@@ -415,7 +415,7 @@ module caledonia_enc_tb;
     function automatic int ready_cycles();
         if (test_mode)
             return 6;
-        return $rtoi($ceil((5.0 * OutPeriod + 9.0 * core_period) / core_period)) + 1;
+        return $rtoi($ceil((6.0 * OutPeriod + 10.0 * core_period) / core_period));
     endfunction
 
     // Output monitor: AXI4-Stream rules and packet comparison
