@@ -209,7 +209,7 @@ export VIEW_MODES EXTRACTION_RULES_DIR CUT_RESISTANCE_LEF
 
 # stage inputs
 DROUTE_INPUTS := $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/antennas.tcl $(BUILD_DIR)/groute.odb $(BUILD_DIR)/groute.guide $(OPENROAD_COMMON)
-ECO_INPUTS := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/antennas.tcl $(FLOW_DIR)/timing_summary.tcl constraints/shift.sdc $(BUILD_DIR)/route.odb $(OPENROAD_COMMON) \
+ECO_INPUTS := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/antennas.tcl $(FLOW_DIR)/timing_summary.tcl constraints/shift.sdc $(BUILD_DIR)/route.odb $(OPENROAD_COMMON) \
 	$(foreach rules,max min,$(EXTRACTION_RULES_DIR)/rules.openrcx.sky130A.$(rules).calibre) $(CUT_RESISTANCE_LEF)
 FINISH_INPUTS := $(FLOW_DIR)/finish.tcl $(BUILD_DIR)/eco.odb $(OPENROAD_COMMON)
 GDS_INPUTS := $(FLOW_DIR)/gds.py $(BUILD_DIR)/final.def $(KLAYOUT_TECH) $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS) \
@@ -248,7 +248,8 @@ $(BUILD_DIR)/route.odb: $(STAMP_DIR)/droute.sum
 $(STAMP_DIR)/eco.sum: $(BUILD_DIR)/route.odb FORCE
 	$(call stamp,$(ECO_INPUTS),$(ECO_SETTINGS))
 
-# Each corner is extracted in a session of its own, as sign-off extracts, before the repair.
+# Each corner is extracted in a session of its own, as sign-off extracts, before the repair,
+# and the route from the repaired database and its guides has a session of its own too.
 $(BUILD_DIR)/eco.odb: private THREADS = $(ROUTE_THREADS)
 $(BUILD_DIR)/eco.odb: $(STAMP_DIR)/eco.sum
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
@@ -257,6 +258,7 @@ $(BUILD_DIR)/eco.odb: $(STAMP_DIR)/eco.sum
 			$(FLOW_DIR)/eco.tcl > $(LOG_DIR)/eco_$$corner.out 2>&1 || { tail -n 20 $(LOG_DIR)/eco_$$corner.log; exit 1; }; \
 	done
 	$(call openroad,eco)
+	$(call openroad,eco_route)
 	@cat $(REPORT_DIR)/eco.txt
 
 $(STAMP_DIR)/finish.sum: $(BUILD_DIR)/eco.odb FORCE

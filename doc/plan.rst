@@ -801,8 +801,10 @@ repaired next, and hold once more with the shift SDC for the ``scan_in`` paths. 
 is lifted for the repair, because the resizer counts antenna diodes as loads and sign-off does
 not. Decap cells beside
 each new or resized cell are taken out, and only those cells are legalized, with every other
-cell locked. The global route is updated for the changed nets, and then every net is routed
-again from the guides, with antenna repair. An incremental detailed route of the changed nets
+cell locked. The global route is updated for the changed nets, the database and guides are
+written, and a new session routes every net again from the guides, with antenna repair, as the
+detailed-route stage does. In the repair session itself ``repair_antennas`` crashed after a
+clean route (R7). An incremental detailed route of the changed nets
 alone converged far more slowly on this block (runs E2 and E3), while the full route from the
 guides ended clean in about an hour (E3b).
 

@@ -1,6 +1,5 @@
 # ECO: electrical, setup and hold repair on the extracted route, then incremental routing
 source $::env(FLOW_DIR)/common.tcl
-source $::env(FLOW_DIR)/antennas.tcl
 set ::clock_tree_built 1
 set reports $::env(REPORT_DIR)
 
@@ -101,9 +100,9 @@ repair_design
 # u_engine_1.cell_6803 drove 235 fF on a route of about 1.1 mm to loads 300 um away, and the
 # repeater wire4351 a route of 3.8 mm to one SCE pin 1.5 mm away. On R6's extraction 57 nets were
 # left after the repair with a 20% margin, and 135 on R7's without one. Each such net gets a
-# buf_8 beside its driver, or halfway to its loads when they lie more than ECO_FAR_UM away, outside the macros. Its antenna diodes
-# come off, since every net is routed again and the antenna rounds put back what the new route
-# needs.
+# buf_8 beside its driver, or halfway to its loads when they lie more than ECO_FAR_UM away and
+# that point is outside the macros. Its antenna diodes come off, since every net is routed
+# again and the antenna rounds put back what the new route needs.
 proc violating_nets {} {
     tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
     set block [ord::get_db_block]
@@ -321,11 +320,11 @@ set torn [dict size $rerouted]
 puts "[llength $changed] new or resized cells, $torn nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# The detailed route then starts again from the guides on every net. An incremental detailed
-# route of the changed nets alone converged slowly on this block (run E2: 2,337 violations
-# after ten passes, run E3: 22,911 after the first), while R5's route from the same global
-# route ended clean.
-set route_args [list -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
+# The detailed route then starts again from the guides on every net, in a session of its own
+# (eco_route.tcl). In this session, after the incremental global route, repair_antennas crashed
+# in grt::RepairAntennas::setDiodeLoc once the route had ended clean (R7's ECO of 0dffa92), and
+# the crash lost the route. The database and guides written here hold the repair and the global
+# route, and a new session reads them as the detailed-route stage reads its own.
 if {$torn} {
     set cleared 0
     foreach net [$block getNets] {
@@ -334,25 +333,12 @@ if {$torn} {
         incr cleared
     }
     puts "wires of $cleared nets taken out"
-    detailed_route {*}$route_args
-    repair_route_antennas $route_args $reports/eco_antenna_left.rpt
 }
-set antenna_nets [check_antennas -report_file $reports/eco_antenna.rpt]
+write_guides $::env(STAGE_DIR)/eco.guide
 
-# results
-set category [$block findMarkerCategory DRC]
-set markers [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
-set routed [design_is_routed -verbose]
 set summary [open $reports/eco.txt w]
 puts $summary "new or resized cells  [llength $changed]"
 puts $summary "decaps taken out      $removed"
 puts $summary "nets routed again     $torn"
-puts $summary "DRC markers           $markers"
-puts $summary "antenna nets          $antenna_nets"
-puts $summary "all nets routed       [expr {$routed ? "yes" : "no"}]"
 close $summary
-if {$markers > $::env(ROUTE_DRC_LIMIT) || $antenna_nets > $::env(ANTENNA_NET_LIMIT) || !$routed} {
-    write_db $::env(STAGE_DIR)/eco_failed.odb
-    utl::error FLW 14 "the ECO route ends with $markers DRC markers and $antenna_nets antenna nets, see eco.txt"
-}
-save_design eco
+save_design eco_guided

@@ -1,0 +1,50 @@
+# ECO route: every net routed again from the ECO's guides, with antenna repair
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/antennas.tcl
+set ::clock_tree_built 1
+open_design $::env(STAGE_DIR)/eco_guided.odb
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set reports $::env(REPORT_DIR)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+read_guides $::env(STAGE_DIR)/eco.guide
+if {![grt::have_routes]} {
+    utl::error FLW 18 "eco_guided.odb and eco.guide hold no global route"
+}
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# route
+# Every net starts again from the guides. An incremental detailed route of the changed nets
+# alone converged slowly on this block (run E2: 2,337 violations after ten passes, run E3:
+# 22,911 after the first), while R5's route from the same global route ended clean. The ECO
+# session takes the wires out only when it changed a cell.
+set route_args [list -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
+set rounds 0
+if {![design_is_routed]} {
+    detailed_route {*}$route_args
+    set failed [catch {
+        lassign [repair_route_antennas $route_args $reports/eco_antenna_left.rpt] rounds antenna_nets
+    } message]
+    if {$failed} {
+        write_db $::env(STAGE_DIR)/eco_failed.odb
+        utl::error FLW 19 "antenna repair failed, see eco_failed.odb: $message"
+    }
+}
+set antenna_nets [check_antennas -report_file $reports/eco_antenna.rpt]
+
+# results
+set category [$block findMarkerCategory DRC]
+set markers [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+set routed [design_is_routed -verbose]
+set summary [open $reports/eco.txt a]
+puts $summary "DRC markers           $markers"
+puts $summary "antenna nets          $antenna_nets"
+puts $summary "antenna rounds        $rounds"
+puts $summary "all nets routed       [expr {$routed ? "yes" : "no"}]"
+close $summary
+if {$markers > $::env(ROUTE_DRC_LIMIT) || $antenna_nets > $::env(ANTENNA_NET_LIMIT) || !$routed} {
+    write_db $::env(STAGE_DIR)/eco_failed.odb
+    utl::error FLW 14 "the ECO route ends with $markers DRC markers and $antenna_nets antenna nets, see eco.txt"
+}
+save_design eco
