@@ -344,7 +344,8 @@ ci:
 #
 # Every check runs, whatever another one gave, and writes its verdict to $(OWN_DIR). The checks
 # that need only the layout run beside the sign-off run under make -j, and the two that read its
-# results follow it. The target fails when any of them fails. Misses are listed in signoff/pending.
+# results follow it. The target passes only when every check passes, the sign-off run with
+# SIGNOFF PASS. Misses are listed in signoff/pending.
 # ---------------------------------------------------------------------------------------------
 
 SIGNOFF_OUT := build/signoff/$(DESIGN)
@@ -366,8 +367,16 @@ endef
 own-start: gds views
 	@rm -rf $(OWN_DIR); mkdir -p $(OWN_DIR)
 
+# The sign-off check passes only on SIGNOFF PASS. SIGNOFF OPEN, which exits with 0 while pending
+# items fail, is recorded as OPEN, and any other ending as FAIL.
 own-signoff: own-start
-	$(call own_check,signoff,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS))
+	@echo "check signoff"
+	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(OWN_DIR)/signoff.out 2>&1; \
+		status=$$?; \
+		verdict=$$(tail -n 1 $(OWN_DIR)/signoff.out | awk -v status=$$status \
+			'status == 0 && $$1 == "SIGNOFF" && ($$2 == "PASS" || $$2 == "OPEN") {print $$2; exit} {print "FAIL"}'); \
+		echo "$$verdict signoff ($(OWN_DIR)/signoff.out)" | tee $(OWN_DIR)/signoff.verdict; \
+		tail -n 3 $(OWN_DIR)/signoff.out
 
 own-scan_chains: own-start
 	$(call own_check,scan_chains,python3 scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/final.v \
@@ -395,13 +404,14 @@ own-correlation_rc: own-start
 	$(call own_check,correlation_rc,python3 scripts/fit_rc.py --rounds 0 --routed $(BUILD_DIR)/route.odb \
 		--table $(OWN_DIR)/rc_table.tcl --work $(OWN_DIR)/correlation_rc --threads $(CHECK_THREADS))
 
-# A check that left no verdict counts as failed.
+# A check that left no verdict counts as failed, and the target passes only when every check
+# passed.
 signoff: $(addprefix own-,$(OWN_CHECKS))
 	@for check in $(OWN_CHECKS); do \
 		cat $(OWN_DIR)/$$check.verdict 2>/dev/null || echo "FAIL $$check (no verdict)"; \
 	done > $(OWN_DIR)/verdicts.txt
 	@cat $(OWN_DIR)/verdicts.txt
-	@! grep -q '^FAIL' $(OWN_DIR)/verdicts.txt
+	@! grep -q -v '^PASS' $(OWN_DIR)/verdicts.txt
 
 # Writes flow/rc_table.tcl, a generated file that is committed with its generator.
 rc-fit: $(BUILD_DIR)/route.odb $(BUILD_DIR)/groute.odb
