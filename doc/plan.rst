@@ -253,28 +253,52 @@ Compressed data
 
 The compact length comes before the data, so each rectangle's compressed data is held whole,
 in its own rectangle buffer, and read back by the formatter. The engine writes through port 0
-into space the feeder no longer reads, in this order. For a full-color rectangle of *n* pixels
-(copy or gradient), byte *j* of the data goes to lane 3 of word *j* for *j* < *n* (the feeder
-never reads lane 3), then to whole free words *n* to 511, then to lanes 0 to 2 of words that
-the feeder has passed. For a palette rectangle it goes to lanes 0 to 2 of words 0 to *n* - 1
-(the feeder reads only the index in lane 3), then to whole words *n* to 511. Both orders hold
-2048 bytes (2048 - *n* for palette), more than the worst case of 9/8 of the filtered data plus
-about 8 bytes. A write to the word that the feeder reads in the same cycle waits one cycle.
+into space the feeder no longer reads. For a full-color rectangle of *n* pixels (copy or
+gradient), byte *j* of the data goes to lane 3 of word *j* (the feeder never reads lane 3)
+until the feeder has passed word *j*, or up to *j* = *n*. From that word, *s*, the data fills
+whole words *s* to 511, then lanes 0 to 2 of the words that the feeder has passed, from word 0.
+The first eight bytes always go to lane 3 unless the data is complete sooner, so that the first
+beat of every packet is read back in the same time. The engine hands *s* to the scheduler with
+the length, and the formatter reads the data back in the same order. For a palette rectangle
+the data goes to lanes 0 to 2 of words 0 to *n* - 1 (the feeder reads only the index in lane 3),
+then to whole words *n* to 511. Both orders hold 2048 bytes (2048 - *n* for palette), more than
+the worst case of 9/8 of the filtered data plus about 8 bytes. A write to the word that the
+feeder reads in the same cycle waits one cycle.
 
-In the first full-color region each write carries one byte, while incompressible data gives up
-to 9/8 byte a cycle. The queue therefore grows by up to *n*/8 bytes there, 64 bytes at 512
-pixels, plus the zlib header and a match and a literal from one cycle (36 bits). The queue holds
-80 bytes.
+For example, a copy rectangle of 512 pixels whose first 363 pixels have one color and whose
+other pixels are bright noise compresses to about 518 bytes, since the one-color part takes only
+a few. The first eight bytes go to lane 3 of words 0 to 7. By then the feeder has long passed
+word 8, so the other 510, nearly all 9-bit literals, go four to a write into words 8 to 135.
+
+In lane 3 each write carries one byte, while incompressible data gives up to 9/8 byte a cycle.
+The queue therefore grows by up to *n*/8 bytes there, 64 bytes at 512 pixels, plus the zlib
+header and a match and a literal from one cycle (36 bits). The queue holds 80 bytes. Whole words
+below *n* are written only once the feeder has passed them, but the feeder passes a word every
+three cycles, more than the 9/32 word a cycle that the engine can fill. Once the data has left
+lane 3 the queue therefore does not grow again.
+
+The queue must also empty soon after the engine's last byte, because the engine takes its next
+rectangle only then. While bytes wait for lane 3, the write moves on a word a cycle and the
+feeder a word every three cycles, so the feeder reaches the write's word only when the queue
+has run empty, or when the feeder finishes. In the second case the data has stayed in lane 3
+since the queue was last empty, which was less than 1.5 *w* cycles before the feeder's end for
+a gradient rectangle of width *w* and never for copy, so at most 3 *w* / 16 bytes wait (18 at
+*w* = 96). The engine needs about a dozen more cycles for its last tokens and the sync flush,
+in which that backlog and those bytes go four to a write. The engine is therefore done a fixed
+time after its last byte, within a cycle or two for the way the last bytes fall into writes
+(17 to 19 cycles in simulation of the test cases), and the time from a rectangle's last byte to
+the next rectangle's first is the same on any data.
 
 The gradient filter reads the row above, so a word is passed only when the feeder has reached
 the pixel below and one to the right. Writes into the third region must not overtake that. At
-*n* = 512 the third region starts at data byte 512 and word *k* of it is needed at byte
-512 + 3 *k*. After *F* filtered bytes the engine has produced at most 3.4 + 1.125 *F* bytes, so
-when word *k* is needed the feeder is at least at pixel (512 + 3 *k* - 3.4) / 3.375. Word *k*
-is free once that exceeds *k* + *w*, which gives *w* < 150.6 - 0.111 *k*. The data ends by byte
-1,737, so *k* stays under 409 and *w* must be under 105. Smaller rectangles have more free
-words and a looser bound. The limit of 96 pixels leaves 9 pixels (27 bytes) for the pipeline
-offsets of feeder, engine and queue.
+*n* = 512 the third region starts at data byte 512 at the earliest and word *k* of it is needed
+at byte 512 + 3 *k*. When the data leaves lane 3 at word *s*, the third region starts at byte
+2048 - 3 *s*, which is later, so the bound below holds for every *s*. After *F* filtered bytes
+the engine has produced at most 3.4 + 1.125 *F* bytes, so when word *k* is needed the feeder is
+at least at pixel (512 + 3 *k* - 3.4) / 3.375. Word *k* is free once that exceeds *k* + *w*,
+which gives *w* < 150.6 - 0.111 *k*. The data ends by byte 1,737, so *k* stays under 409 and *w*
+must be under 105. Smaller rectangles have more free words and a looser bound. The limit of 96
+pixels leaves 9 pixels (27 bytes) for the pipeline offsets of feeder, engine and queue.
 
 Output
 ~~~~~~

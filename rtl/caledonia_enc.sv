@@ -110,6 +110,7 @@ module caledonia_enc #(
     logic [3:0]       writeback_ready;
     logic [3:0]       engine_done;
     logic [3:0][10:0] engine_done_length;
+    logic [3:0][9:0]  engine_first_words;
     logic [3:0]       engine_busy;
 
     // Formatter
@@ -120,7 +121,7 @@ module caledonia_enc #(
     logic [1:0]  format_stream;
     logic        format_reset;
     logic        format_compressed;
-    logic [9:0]  format_pixel_count;
+    logic [9:0]  format_first_words;
     logic [10:0] format_length;
     logic        format_take;
     logic        format_free;
@@ -336,6 +337,7 @@ module caledonia_enc #(
         .start_height         (start_height),
         .engine_done          (engine_done),
         .engine_done_length   (engine_done_length),
+        .engine_first_words   (engine_first_words),
         .engine_busy          (engine_busy),
         .format_valid         (format_valid),
         .format_buffer        (format_buffer),
@@ -344,7 +346,7 @@ module caledonia_enc #(
         .format_stream        (format_stream),
         .format_reset         (format_reset),
         .format_compressed    (format_compressed),
-        .format_pixel_count   (format_pixel_count),
+        .format_first_words   (format_first_words),
         .format_length        (format_length),
         .format_take          (format_take),
         .format_free          (format_free),
@@ -453,6 +455,7 @@ module caledonia_enc #(
         .writeback_ready      (writeback_ready[0]),
         .done                 (engine_done[0]),
         .done_length          (engine_done_length[0]),
+        .done_first_words     (engine_first_words[0]),
         .busy                 (engine_busy[0])
     );
 
@@ -480,6 +483,7 @@ module caledonia_enc #(
         .writeback_ready      (writeback_ready[1]),
         .done                 (engine_done[1]),
         .done_length          (engine_done_length[1]),
+        .done_first_words     (engine_first_words[1]),
         .busy                 (engine_busy[1])
     );
 
@@ -507,6 +511,7 @@ module caledonia_enc #(
         .writeback_ready      (writeback_ready[2]),
         .done                 (engine_done[2]),
         .done_length          (engine_done_length[2]),
+        .done_first_words     (engine_first_words[2]),
         .busy                 (engine_busy[2])
     );
 
@@ -534,6 +539,7 @@ module caledonia_enc #(
         .writeback_ready      (writeback_ready[3]),
         .done                 (engine_done[3]),
         .done_length          (engine_done_length[3]),
+        .done_first_words     (engine_first_words[3]),
         .busy                 (engine_busy[3])
     );
 
@@ -548,7 +554,7 @@ module caledonia_enc #(
         .format_stream       (format_stream),
         .format_reset        (format_reset),
         .format_compressed   (format_compressed),
-        .format_pixel_count  (format_pixel_count),
+        .format_first_words  (format_first_words),
         .format_length       (format_length),
         .format_take         (format_take),
         .format_free         (format_free),

@@ -29,6 +29,7 @@ module deflate_engine #(
     input  logic        writeback_ready,
     output logic        done,
     output logic [10:0] done_length,
+    output logic [9:0]  done_first_words,
     output logic        busy
 );
 
@@ -590,7 +591,8 @@ module deflate_engine #(
         .writeback_mask       (writeback_mask),
         .writeback_ready      (writeback_ready),
         .complete             (writeback_complete),
-        .length               (done_length)
+        .length               (done_length),
+        .first_words          (done_first_words)
     );
 
     // Invariants

@@ -31,6 +31,7 @@ module rect_scheduler (
     output logic [9:0]       start_height,
     input  logic [3:0]       engine_done,
     input  logic [3:0][10:0] engine_done_length,
+    input  logic [3:0][9:0]  engine_first_words,
     input  logic [3:0]       engine_busy,
 
     output logic             format_valid,
@@ -40,7 +41,7 @@ module rect_scheduler (
     output logic [1:0]       format_stream,
     output logic             format_reset,
     output logic             format_compressed,
-    output logic [9:0]       format_pixel_count,
+    output logic [9:0]       format_first_words,
     output logic [10:0]      format_length,
     input  logic             format_take,
     input  logic             format_free,
@@ -69,6 +70,7 @@ module rect_scheduler (
     logic        record_reset [2];
     logic        record_compressed [2];
     logic [10:0] record_length [2];
+    logic [9:0]  record_first_words [2];
 
     logic        fill_turn;
     logic        output_turn;
@@ -113,6 +115,7 @@ module rect_scheduler (
 
     logic [3:0]  done_seen;
     logic [10:0] done_length [4];
+    logic [9:0]  done_first_words [4];
     logic [3:0]  busy_seen;
 
     logic [3:0]  engine_free;
@@ -210,6 +213,7 @@ module rect_scheduler (
         for (int s = 0; s < 4; s++) begin
             if (engine_done[s]) begin
                 done_length[s] <= engine_done_length[s];
+                done_first_words[s] <= engine_first_words[s];
             end
         end
     end
@@ -318,6 +322,7 @@ module rect_scheduler (
             end
             if (state[b] == STATE_COMPRESSING && done_seen[record_stream[b]]) begin
                 record_length[b] <= done_length[record_stream[b]];
+                record_first_words[b] <= done_first_words[record_stream[b]];
             end
         end
     end
@@ -344,7 +349,7 @@ module rect_scheduler (
         format_stream <= record_stream[output_turn_next];
         format_reset <= record_reset[output_turn_next];
         format_compressed <= record_compressed[output_turn_next];
-        format_pixel_count <= record_pixel_count[output_turn_next];
+        format_first_words <= record_first_words[output_turn_next];
         format_length <= record_length[output_turn_next];
     end
 

@@ -14,7 +14,7 @@ module tight_formatter (
     input  logic [1:0]       format_stream,
     input  logic             format_reset,
     input  logic             format_compressed,
-    input  logic [9:0]       format_pixel_count,
+    input  logic [9:0]       format_first_words,
     input  logic [10:0]      format_length,
     output logic             format_take,
     output logic             format_free,
@@ -262,8 +262,8 @@ module tight_formatter (
             color_index <= '0;
             region <= REGION_FIRST;
             word <= '0;
-            region_words <= format_pixel_count;
-            second_region_words <= 10'd512 - format_pixel_count;
+            region_words <= format_first_words;
+            second_region_words <= 10'd512 - format_first_words;
             bytes_left <= format_length;
         end else if (issue_valid) begin
             if (step == STEP_PALETTE) begin

@@ -1,8 +1,10 @@
 // The write-back queue holds packed bytes in 20 rows of four, written up to five and read up to
 // four at a time, and writes them into the rectangle buffer where the formatter reads them back.
-// Full-color data goes to the unused lane 3, then to free whole words, then to lanes 0 to 2 of
+// Full-color data goes to lane 3, which the feeder never reads, until the feeder has passed the
+// word. From that word on it fills whole words to the end of the buffer, then lanes 0 to 2 of
 // words the feeder has passed. Palette data goes to lanes 0 to 2, then to free whole words. A
 // write waits until the queue holds the rest of its word's lanes, except at the end of the data.
+// The count of first-region words goes out with the length, for the formatter's read-back.
 module writeback_queue (
     input  logic        clk,
     input  logic        rst_n,
@@ -24,12 +26,14 @@ module writeback_queue (
     output logic [3:0]  writeback_mask,
     input  logic        writeback_ready,
     output logic        complete,
-    output logic [10:0] length
+    output logic [10:0] length,
+    output logic [9:0]  first_words
 );
 
     localparam int ROWS = 20;
     localparam logic [6:0] CAPACITY = 7'(4 * ROWS);
     localparam logic [4:0] LAST_ROW = 5'(ROWS - 1);
+    localparam logic [8:0] LANE3_PREFIX = 9'd8;
 
     typedef enum logic [1:0] {
         REGION_LANE3,
@@ -98,6 +102,9 @@ module writeback_queue (
     logic [10:0] release_bound;
     logic [9:0]  feeder_pixel_seen;
     logic        feeder_finished_seen;
+    logic        word_free;
+    logic        passed;
+    logic        leave_lane3;
     logic [2:0]  room;
     logic [2:0]  take;
     logic        enough;
@@ -115,11 +122,20 @@ module writeback_queue (
         endcase
     end
 
+    // Lane 3 takes one byte a write, less than the engine can give, so full-color data leaves it
+    // once the feeder has passed the word, and the rest goes four bytes a write. The first eight
+    // bytes stay in lane 3 unless the data ends sooner, so that a packet's first beat is read back
+    // in the same time whatever the data.
+    assign leave_lane3 = (region == REGION_LANE3) & passed
+                       & ((word >= LANE3_PREFIX) | (data_complete & (word != 9'd0)));
+
     // A partial word is written only once every byte of the rectangle is in the queue
     assign take = (queue_count < {4'd0, room}) ? queue_count[2:0] : room;
     assign enough = (queue_count >= {4'd0, room}) | (data_complete & (queue_count != 7'd0));
-    assign released = (region != REGION_PASSED) | feeder_finished_seen | ({1'b0, feeder_pixel_seen} >= release_bound);
-    assign load = (~writeback_valid | writeback_ready) & enough & released;
+    assign passed = feeder_finished_seen | ({1'b0, feeder_pixel_seen} >= release_bound);
+    assign released = (region == REGION_LANE3) | (region == REGION_THREE_LANES)
+                    | (region == REGION_WORDS & word_free) | passed;
+    assign load = (~writeback_valid | writeback_ready) & enough & released & ~leave_lane3;
     assign lane_end = lane + take[1:0];
     assign word_end = take == room;
     assign region_end = ({1'b0, word} + 10'd1 == pixel_count) & (region == REGION_LANE3 || region == REGION_THREE_LANES);
@@ -175,6 +191,8 @@ module writeback_queue (
     end
 
     // Region and word
+    // The feeder has passed the word once its pixel count reaches release_bound, which is the
+    // word plus one, plus the row above for gradient. Whole words from the pixel count on are free.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             region <= REGION_LANE3;
@@ -182,11 +200,20 @@ module writeback_queue (
             lane <= '0;
             length <= '0;
             release_bound <= '0;
+            word_free <= 1'b0;
+            first_words <= '0;
         end else if (start) begin
             region <= start_full_color ? REGION_LANE3 : REGION_THREE_LANES;
             word <= '0;
             lane <= start_full_color ? 2'd3 : 2'd0;
             length <= '0;
+            release_bound <= {1'b0, start_release_offset} + 11'd1;
+            word_free <= 1'b0;
+            first_words <= start_pixel_count;
+        end else if (leave_lane3) begin
+            region <= REGION_WORDS;
+            lane <= 2'd0;
+            first_words <= {1'b0, word};
         end else if (load) begin
             length <= length + {8'd0, take};
             if (!word_end) begin
@@ -195,6 +222,7 @@ module writeback_queue (
                 word <= pixel_count[8:0];
                 lane <= 2'd0;
                 release_bound <= {1'b0, release_offset} + 11'd1;
+                word_free <= 1'b1;
                 if (region == REGION_LANE3 && pixel_count[9]) begin
                     region <= REGION_PASSED;
                 end else begin
@@ -204,6 +232,9 @@ module writeback_queue (
                 word <= word + 9'd1;
                 if (region != REGION_LANE3) begin
                     lane <= 2'd0;
+                end
+                if ({1'b0, word} + 10'd1 == pixel_count) begin
+                    word_free <= 1'b1;
                 end
                 if (region == REGION_WORDS && word == 9'd511) begin
                     region <= REGION_PASSED;
