@@ -36,9 +36,12 @@ First review
      - Write-back slower than the engine on incompressible data (9/8 byte a cycle against one
        byte a lane-3 write)
      - high
-     - Fixed write-back order over the unused lane, free words and passed words, with an 80-byte
-       queue sized from the first region; a write to the word being read waits a cycle
-     - ``incompressible`` (bright noise in copy at 512 pixels and in gradient at 96 pixels wide)
+     - Write-back over the unused lane, free words and passed words, with an 80-byte queue sized
+       from the first region; a write to the word being read waits a cycle. Full-color data leaves
+       the unused lane once the feeder has passed its word, so no backlog outlasts the data
+     - ``incompressible`` (bright noise in copy at 512 pixels and in gradient at 96 pixels wide);
+       ``workload`` (calibration pass: one-color or flat data, then 9-bit literals ending just
+       under the pixel count, in copy and in gradient)
    * - 4
      - Unbounded hash probes: a 512-color ramp fills the table and the 257th color probes forever
      - high

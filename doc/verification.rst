@@ -23,34 +23,52 @@ Run                   What it covers
 ``reset_core``        a core reset in mid-traffic, an access in the first cycle after it, a reset
                       during a hash probe, and the test-mode bypass
 ``reset_out``         an output reset in mid-traffic and the rest of the cut rectangle
-``workload``          sustained screen-like content, engine rate, concurrency, input stalls
+``workload``          sustained screen-like content, engine rate on literal data and on data with
+                      matches, write-back tails, concurrency, input stalls
 ``random`` (2 seeds)  random mixes with configuration packets
 ====================  ============================================================================
 
 The engine rate is measured from the ports, since the bench cannot look inside the block. After
-the workload, a calibration pass sends rectangles one at a time whose data gives no match, so
-their latency does not depend on the data, at three sizes on each engine. The time from a
-rectangle's last pixel to its packet's first beat is fitted against its filtered length by
-least squares, and the slope gives the rate. The printed figure is the lowest engine's, rounded,
-with a 95% interval.
+the workload, a calibration pass sends rectangles one at a time. The first 65 hold literals only,
+at three sizes on each engine, so their latency does not depend on the data. The time from each
+one's last pixel to its packet's first beat is fitted against its filtered length by least
+squares, with one slope for each engine and one intercept for each encoding, which gives each
+engine a line. After a configuration packet come 15 rectangles with matches. Eight have
+one-color or flat data followed by bright noise, split so that the compressed data end just
+under the pixel count: copy at 512 and 480 pixels on engines 0 and 1 (once ending just over
+512 bytes), and gradient at 8 x 64, 64 x 8, 96 x 5 and 32 x 16 on engine 3. The others are a
+one-color copy, runs, short matches, the same split after 300 quiet pixels, a smooth gradient
+and two indexed-palette rectangles.
+
+Every rectangle of the pass must send its first beat within 2 cycles of its engine's line. The
+2 cycles hold one ``out_clk`` period of quantization and a cycle for the last write-back write or
+a one-byte compact length. A rectangle's own rate is its filtered length over its time less the
+intercept and the 2 cycles, at most 1,000 bytes a 1,000 cycles. The printed figure
+(``engine_rate_milli``) is the lowest rectangle's rate. The lowest engine's fitted rate is
+printed beside it (``engine_rate_fit_milli``), with the half-width of its 95% interval.
 
 Mutants
 -------
 
-With the palette in its own module, the mutants check in CI catches 26 of 30 drawn mutants and
-19 of 20 in control logic. One survivor, ``deflate_engine.sv`` line 468 (bit 2 of
-``group_length`` inverted), was proved equivalent by the check in the run on the RTL of d10c7c1
-and survived unproved in this draw and in the one on the RTL of 7e83abc. Four other survivors
-are known, and none can be reached by legal input:
+The mutants check, run on this revision, catches 26 of 30 drawn mutants and 19 of 20 in control
+logic. The mutant at ``deflate_engine.sv`` line 469 (bit 2 of ``group_length`` inverted) was
+proved equivalent in this draw, as in the run on the RTL of d10c7c1, and survived unproved in
+the run on the RTL of 7e83abc. Five survivors are known, and none can be reached by legal input:
 
-- ``writeback_queue.sv`` line 87, engine 3: the wrong write matters only with about 74 bytes or
-  more waiting in the queue, while the worst legal case found (a 64 x 8 bright gradient) fills
-  it to 66.
+- ``writeback_queue.sv`` line 91, engine 3: the wrong write matters only with about 74 bytes or
+  more waiting in the queue, while the worst legal case found (random gradient rectangles of
+  flat and bright stretches) fills it to 68.
+- ``writeback_queue.sv`` line 135, engine 1 (``feeder_finished_seen`` inverted where the queue
+  decides that the feeder has passed a word): engine 1 carries only copy and bitmap rectangles.
+  The feeder's pixel count alone passes every word of a copy rectangle by its end, and while the
+  feeder runs the mutant only lets the data leave lane 3 at word 8 too soon. In simulation of
+  every test case the twelfth byte of a copy rectangle reached the queue after the feeder had
+  read word 8, so the early write finds that pixel already read.
 - ``match_select.sv`` line 23, engine 2, bit 7: stream 2 only ever carries palette indices,
   which are below 64.
 - ``color_counter.sv`` line 299 (``replay_count`` never reset): the count runs down while the
   reset lasts, and every reset spans at least two clock edges.
-- ``color_palette.sv`` line 36, group 3 of either bank (the group's index compare stuck at 1):
+- ``color_palette.sv`` line 37, group 3 of either bank (the group's index compare stuck at 1):
   that group's clock gate then opens on every insert into the bank, and an insert of index i also
   loads entry 48 + (i mod 16). Indices are given in order of first appearance, so each such
   entry is loaded again by its own insert before the formatter can read it, and a rectangle
@@ -67,13 +85,13 @@ however many instances it has.
 =========  ======  =======  ==============
 Measure    Target  Reached  Points
 =========  ======  =======  ==============
-Lines      90%     99.60%   1,499 of 1,505
-Branches   90%     99.21%   630 of 635
+Lines      90%     99.61%   1,517 of 1,523
+Branches   90%     99.22%   633 of 638
 =========  ======  =======  ==============
 
 The points not reached are the default arms of the input parser's two state machines, which no
-state code reaches, one arm of the token grouping in ``deflate_engine.sv`` (line 440) and two
-arms of the scheduler's start choice in ``rect_scheduler.sv`` (lines 230 and 278). The bench
+state code reaches, one arm of the token grouping in ``deflate_engine.sv`` (line 441) and two
+arms of the scheduler's start choice in ``rect_scheduler.sv`` (lines 234 and 282). The bench
 needed no new stimulus for the target.
 
 Four-state reset check

@@ -1,5 +1,6 @@
 """Write the testbench cases in tests/cases: input words and the packets the model expects."""
 
+import copy
 import random
 import sys
 from collections import Counter
@@ -786,12 +787,14 @@ CALIBRATION_SIZES = {
 }
 CALIBRATION_COLORS = 24
 CALIBRATION_PLAN = [(model.COPY, 0), (model.COPY, 1), (model.PALETTE, 2), (model.GRADIENT, 3), (model.PALETTE, 2)]
+CALIBRATION_ROUNDS = 12
 
 
-def case_calibration(rng, rounds=12):
+def case_calibration(rng, rounds=CALIBRATION_ROUNDS):
     """Engine-rate calibration: literal-only rectangles at three sizes for each engine. Each round
     is copy, copy, indexed, gradient, indexed, which the stream rule spreads over streams 0, 1, 2,
-    3 and 2. The first round takes the zlib resets, and later rounds go through the sizes."""
+    3 and 2. The first round takes the zlib resets, and later rounds go through the sizes. The
+    rectangles with matches follow, after a configuration packet that marks the boundary."""
     stim = Stimulus(rng)
     streams = [model.DeflateStream() for _ in range(4)]
     palette_indices = first_appearance_values(CALIBRATION_COLORS)
@@ -815,14 +818,100 @@ def case_calibration(rng, rounds=12):
                 else:
                     pixels = inverse_gradient(data, width, height)
             stim.rectangle(width, height, pixels)
+    measured_rectangles(rng, stim)
     return stim.words
 
 
+def trial_length(encoder, width, height, pixels):
+    """Compressed length of one more rectangle, on a copy of the encoder's state."""
+    rectangles = encoder.rectangles
+    encoder.rectangles = []
+    trial = copy.deepcopy(encoder)
+    encoder.rectangles = rectangles
+    return len(trial.encode_rectangle(model.RectangleInput(width, height, pixels)).compressed)
+
+
+def tail_pixels(rng, encoder, width, height, gradient, earlier=0):
+    """Quiet pixels that compress to almost nothing, then bright 9-bit literals. The split is the
+    first at which the compressed data end under the pixel count, so that they end after a long
+    run at 9/8 byte a cycle, while the write-back still fills lane 3; earlier moves it back."""
+    count = width * height
+    bright = [rng.choice(BRIGHT) for _ in range(3 * count)]
+
+    def pixels(quiet):
+        if gradient:
+            return inverse_gradient([0] * (3 * quiet) + bright[3 * quiet:], width, height)
+        return pixels_from_bytes([0x41] * (3 * quiet) + bright[3 * quiet:])
+
+    low, high = 0, count
+    while low < high:
+        middle = (low + high) // 2
+        if trial_length(encoder, width, height, pixels(middle)) < count:
+            high = middle
+        else:
+            low = middle + 1
+    return pixels(max(low - earlier, 0))
+
+
+# (encoding, stream, data) of the rectangles with matches, in order
+MEASURED_PLAN = [
+    (model.COPY, 0, "tail"), (model.COPY, 1, "tail"), (model.GRADIENT, 3, "tail"),
+    (model.COPY, 0, "tail over"), (model.COPY, 1, "split"), (model.GRADIENT, 3, "tail"),
+    (model.PALETTE, 2, "blocks"), (model.COPY, 0, "one color"), (model.COPY, 1, "runs"),
+    (model.GRADIENT, 3, "tail"), (model.COPY, 0, "short matches"), (model.COPY, 1, "tail"),
+    (model.GRADIENT, 3, "tail"), (model.PALETTE, 2, "random"), (model.GRADIENT, 3, "smooth"),
+]
+TAIL_GRADIENT_SHAPES = [(8, 64), (64, 8), (96, 5), (32, 16)]
+
+
+def measured_rectangles(rng, stim):
+    """Rectangles with matches, each on an engine that the calibration covers for its encoding.
+    The write-back tail comes in copy on engines 0 and 1 (512 and 480 pixels, and once with the
+    data ending just over the pixel count) and in gradient on engine 3 at four shapes."""
+    encoder = model.Encoder()
+    encoder.run(stim.words)
+    sent = len(stim.words)
+    gradient_shapes = iter(TAIL_GRADIENT_SHAPES)
+    copy_tails = iter([(512, 0), (512, 0), (512, 3), (480, 0)])
+    # fill off, so that one color is copied
+    stim.config((model.ENABLE, 0xE))
+    for encoding, _, data in MEASURED_PLAN:
+        if encoding == model.GRADIENT and data == "tail":
+            width, height = next(gradient_shapes)
+            pixels = tail_pixels(rng, encoder, width, height, True)
+        elif encoding == model.GRADIENT:
+            width, height = 96, 5
+            pixels = smooth(rng, width, height, 1)
+        elif encoding == model.PALETTE:
+            width, height = (32, 16) if data == "blocks" else (16, 32)
+            colors = distinct_colors(rng, 12 if data == "blocks" else 40)
+            pixels = indexed(rng, width, height, colors, data)
+        elif data.startswith("tail"):
+            width, earlier = next(copy_tails)
+            height = 1
+            pixels = tail_pixels(rng, encoder, width, height, False, earlier)
+        else:
+            width, height = 512, 1
+            if data == "split":
+                pixels = [0x414141] * 300 + noise(rng, 212, BRIGHT)
+            elif data == "one color":
+                pixels = [0x414141] * 512
+            elif data == "runs":
+                pixels = runs(rng, 512)
+            else:
+                pixels = pixels_from_bytes(short_match_bytes(rng, 1536))
+        stim.rectangle(width, height, pixels)
+        encoder.run(stim.words[sent:])
+        sent = len(stim.words)
+
+
 def check_calibration(rectangles):
-    """Every rectangle goes to its planned stream with literals only, and each engine sees all
-    three sizes."""
+    """Every calibration rectangle goes to its planned stream with literals only, and each engine
+    sees all three sizes. The rectangles with matches go to their planned streams without a
+    reset, and each tail ends within 40 bytes under the pixel count, or just over it."""
+    calibration = len(CALIBRATION_PLAN) * (CALIBRATION_ROUNDS + 1)
     sizes = [set() for _ in range(4)]
-    for number, rect in enumerate(rectangles):
+    for number, rect in enumerate(rectangles[:calibration]):
         encoding, stream = CALIBRATION_PLAN[number % len(CALIBRATION_PLAN)]
         assert (rect.encoding, rect.stream) == (encoding, stream), (number, rect.encoding, rect.stream)
         assert rect.compressed is not None and rect.reset == (number < 4), number
@@ -833,6 +922,18 @@ def check_calibration(rectangles):
         if not rect.reset:
             sizes[stream].add(len(rect.filtered))
     assert all(len(found) == 3 for found in sizes), sizes
+
+    measured = rectangles[calibration:]
+    assert len(measured) == len(MEASURED_PLAN), len(measured)
+    for rect, (encoding, stream, data) in zip(measured, MEASURED_PLAN):
+        assert (rect.encoding, rect.stream) == (encoding, stream), (data, rect.encoding, rect.stream)
+        assert rect.compressed is not None and not rect.reset, data
+        assert any(isinstance(token, tuple) for token in rect.tokens), data
+        count = rect.width * rect.height
+        if data == "tail":
+            assert count - 40 <= len(rect.compressed) < count, (data, count, len(rect.compressed))
+        elif data == "tail over":
+            assert count <= len(rect.compressed) < count + 16, (data, count, len(rect.compressed))
 
 
 OVERLAP_PAIRS = [(first, second) for first in range(4) for second in range(4) if first != second]

@@ -26,6 +26,7 @@ module caledonia_enc_tb;
         bit        reset_taken;
         int        filtered;
         bit        isolated;
+        bit        reference;
         bit        done;
     } rect_record_t;
 
@@ -99,6 +100,7 @@ module caledonia_enc_tb;
     bit drive_finished = 1'b0;
     int drive_next = 1;
     bit calibrating = 1'b0;
+    bit measuring = 1'b0;
     int input_phase = 0;
     int output_phase = 0;
 
@@ -320,7 +322,7 @@ module caledonia_enc_tb;
                 record = '{width: int'(word[9:0]), height: int'(word[25:16]), pixels_taken: 0,
                            first_ns: 0.0, last_ns: 0.0, beat_ns: 0.0, end_ns: 0.0, encoding: Unknown,
                            stream: -1, reset_taken: 1'b0, filtered: 0, isolated: calibrating,
-                           done: 1'b0};
+                           reference: calibrating && !measuring, done: 1'b0};
                 parse_rect = records.size();
                 records.push_back(record);
                 parse_remaining = word[9:0] * word[25:16];
@@ -329,6 +331,10 @@ module caledonia_enc_tb;
         end else if (word[31:28] == 4'h2) begin
             parse_remaining = int'(word[3:0]);
             parse_in_rect = 1'b0;
+
+            // in the calibration case, the rectangles after a configuration packet hold matches
+            if (calibrating)
+                measuring = 1'b1;
         end
     endtask
 
@@ -614,25 +620,37 @@ module caledonia_enc_tb;
     // Engine rate. The calibration pass sends every rectangle alone, with enc_tready high, so
     // the time from its last pixel to its packet's first beat is a latency plus the engine's
     // time for the filtered bytes: compression starts only once the encoding is known, and the
-    // compact length comes before the data. The calibration case holds literals only, so that
-    // the latency does not depend on the data, at three sizes for each engine and with each
+    // compact length comes before the data. The calibration rectangles hold literals only, so
+    // that the latency does not depend on the data, at three sizes for each engine and with each
     // size repeated while the out_clk phase drifts. We fit one slope for each engine by least
-    // squares, with an intercept for each encoding, over the rectangles that take no zlib
-    // header. The resolution printed is the half-width of a 95% interval of the rate, from the
+    // squares, with an intercept for each encoding, over those that take no zlib header. The
+    // resolution printed is the half-width of a 95% interval of the fitted rate, from the
     // scatter about the fit, which holds the out_clk and FIFO synchronizer quantization.
     // Bitmap rectangles are left out, because a bitmap byte packs up to eight pixels and its
     // feeder may offer bytes less often than once a cycle.
+    //
+    // Rectangles with matches follow, after a configuration packet, among them data whose
+    // write-back would end behind the engine. Each rectangle of the pass must send its first
+    // beat within LineTolerance of its engine's line for its encoding. Its own rate is its
+    // filtered bytes over its time less the intercept and the tolerance, and at most one byte a
+    // cycle. The figure is the lowest rectangle's rate. The tolerance holds one out_clk period
+    // of quantization (1.2 cycles), and the cycle by which a rectangle's last write-back write or
+    // a one-byte compact length can differ from the calibration's.
+    localparam real LineTolerance = 2.0;
+
     typedef struct {
         int  samples;
         int  sizes;
         real rate;
         real error;
-        real latency;
+        real slope;
+        real latency [3];
+        bit  present [3];
         real scatter;
     } engine_fit_t;
 
     function automatic bit usable(input int r, input int engine);
-        return records[r].done && records[r].isolated && records[r].stream == engine
+        return records[r].done && records[r].reference && records[r].stream == engine
             && !records[r].reset_taken && records[r].filtered >= 12
             && records[r].encoding inside {Copy, Gradient, Indexed};
     endfunction
@@ -669,10 +687,19 @@ module caledonia_enc_tb;
         real spread;
         real quantile;
 
-        fit = '{samples: 0, sizes: 0, rate: 0.0, error: 0.0, latency: 0.0, scatter: 0.0};
+        fit.samples = 0;
+        fit.sizes = 0;
+        fit.rate = 0.0;
+        fit.error = 0.0;
+        fit.slope = 0.0;
+        fit.scatter = 0.0;
         count = '{0, 0, 0};
         sum_x = '{0.0, 0.0, 0.0};
         sum_y = '{0.0, 0.0, 0.0};
+        foreach (fit.latency[k]) begin
+            fit.latency[k] = 0.0;
+            fit.present[k] = 1'b0;
+        end
         foreach (records[r]) begin
             if (!usable(r, engine))
                 continue;
@@ -722,51 +749,113 @@ module caledonia_enc_tb;
         quantile = 1.96 + 2.4 / freedom;
         fit.rate = 1000.0 / slope;
         fit.error = 1000.0 * quantile * spread / (slope * slope);
-        c = fit_class(records[chosen[0]].encoding);
-        fit.latency = sum_y[c] / count[c] - slope * sum_x[c] / count[c];
+        fit.slope = slope;
+        foreach (count[k]) begin
+            if (count[k] > 0) begin
+                fit.present[k] = 1'b1;
+                fit.latency[k] = sum_y[k] / count[k] - slope * sum_x[k] / count[k];
+            end
+        end
         return fit;
     endfunction
 
     task automatic report_engine_rate();
-        engine_fit_t fit;
-        int measured;
-        int lowest;
-        real lowest_rate;
+        engine_fit_t fits [4];
+        int  fitted;
+        real lowest_fit;
         real worst_error;
-        int rectangles;
+        int  rectangles;
+        int  checked;
+        int  measured;
+        int  latest;
+        real latest_late;
+        int  lowest;
+        real lowest_rate;
+        int  engine;
+        int  c;
+        real late;
+        real time_cycles;
+        real rate;
 
-        measured = 0;
-        lowest = -1;
-        lowest_rate = 0.0;
+        fitted = 0;
+        lowest_fit = 0.0;
         worst_error = 0.0;
         rectangles = 0;
         foreach (records[r])
             if (records[r].done)
                 rectangles++;
-        for (int engine = 0; engine < 4; engine++) begin
-            fit = fit_engine(engine);
-            if (fit.rate == 0.0) begin
-                $display("engine %0d: not measured (%0d rectangles, %0d sizes)", engine, fit.samples, fit.sizes);
+        for (int e = 0; e < 4; e++) begin
+            fits[e] = fit_engine(e);
+            if (fits[e].rate == 0.0) begin
+                $display("engine %0d: not measured (%0d rectangles, %0d sizes)", e, fits[e].samples, fits[e].sizes);
                 continue;
             end
+            c = fits[e].present[0] ? 0 : (fits[e].present[1] ? 1 : 2);
             $display("engine %0d: %0d rectangles, %0d sizes, rate %.2f +/- %.2f, latency %.1f cycles",
-                     engine, fit.samples, fit.sizes, fit.rate, fit.error, fit.latency);
-            $display("engine %0d: scatter about the fit %.2f cycles", engine, fit.scatter);
-            measured++;
-            if (lowest < 0 || fit.rate < lowest_rate) begin
-                lowest = engine;
-                lowest_rate = fit.rate;
-            end
-            if (fit.error > worst_error)
-                worst_error = fit.error;
+                     e, fits[e].samples, fits[e].sizes, fits[e].rate, fits[e].error, fits[e].latency[c]);
+            $display("engine %0d: scatter about the fit %.2f cycles", e, fits[e].scatter);
+            if (fitted == 0 || fits[e].rate < lowest_fit)
+                lowest_fit = fits[e].rate;
+            if (fits[e].error > worst_error)
+                worst_error = fits[e].error;
+            fitted++;
         end
+
+        // every rectangle against its engine's line
+        checked = 0;
+        measured = 0;
+        latest = -1;
+        latest_late = 0.0;
+        lowest = -1;
+        lowest_rate = 1000.0;
+        foreach (records[r]) begin
+            if (!records[r].done || !records[r].isolated)
+                continue;
+            if (!records[r].reference)
+                measured++;
+            engine = records[r].stream;
+            c = fit_class(records[r].encoding);
+            if (records[r].reset_taken || records[r].filtered < 12 || engine < 0
+                || !(records[r].encoding inside {Copy, Gradient, Indexed}) || !fits[engine].present[c]) begin
+                if (!records[r].reference)
+                    fail($sformatf("engine rate: packet %0d (%0dx%0d, stream %0d) has no calibration to measure it by",
+                                   r, records[r].width, records[r].height, engine));
+                continue;
+            end
+            late = cycles_after(r) - fits[engine].latency[c] - fits[engine].slope * records[r].filtered;
+            if (latest < 0 || late > latest_late) begin
+                latest = r;
+                latest_late = late;
+            end
+            if (late > LineTolerance)
+                fail($sformatf("engine rate: packet %0d (%0dx%0d %s, engine %0d, %0d bytes) first beat %.1f cycles after its line",
+                               r, records[r].width, records[r].height, records[r].encoding.name(), engine,
+                               records[r].filtered, late));
+            time_cycles = cycles_after(r) - fits[engine].latency[c] - LineTolerance;
+            rate = (time_cycles > records[r].filtered) ? 1000.0 * records[r].filtered / time_cycles : 1000.0;
+            if (lowest < 0 || rate < lowest_rate) begin
+                lowest = r;
+                lowest_rate = rate;
+            end
+            checked++;
+        end
+        if (latest >= 0)
+            $display("rectangles: %0d against their lines, %0d with matches, the latest %.2f cycles after it (packet %0d)",
+                     checked, measured, latest_late, latest);
+        if (lowest >= 0 && lowest_rate < 1000.0)
+            $display("lowest rate: packet %0d, %0dx%0d %s on engine %0d, %0d bytes, %.2f",
+                     lowest, records[lowest].width, records[lowest].height, records[lowest].encoding.name(),
+                     records[lowest].stream, records[lowest].filtered, lowest_rate);
+
         $display("FIGURE calibration_rectangles %0d", rectangles);
-        $display("FIGURE engine_rate_engines %0d", measured);
-        if (measured == 4) begin
+        $display("FIGURE engine_rate_engines %0d", fitted);
+        $display("FIGURE engine_rate_rectangles %0d", measured);
+        if (fitted == 4 && measured > 0) begin
             $display("FIGURE engine_rate_milli %0d", $rtoi(lowest_rate + 0.5));
+            $display("FIGURE engine_rate_fit_milli %0d", $rtoi(lowest_fit + 0.5));
             $display("FIGURE engine_rate_resolution_milli %0d", $rtoi(worst_error + 0.999));
         end else begin
-            fail($sformatf("engine rate: only %0d of 4 engines measured", measured));
+            fail($sformatf("engine rate: %0d of 4 engines fitted, %0d rectangles with matches", fitted, measured));
         end
     endtask
 

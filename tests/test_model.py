@@ -165,10 +165,14 @@ class CaseFiles(unittest.TestCase):
 
     def test_calibration_sends_literals_only(self):
         rects = run(read_hex(CASES / "calibration.in.hex"))
-        self.assertEqual({rect.stream for rect in rects}, {0, 1, 2, 3})
-        for rect in rects:
+        calibration = len(generate_cases.CALIBRATION_PLAN) * (generate_cases.CALIBRATION_ROUNDS + 1)
+        self.assertEqual({rect.stream for rect in rects[:calibration]}, {0, 1, 2, 3})
+        for rect in rects[:calibration]:
             self.assertTrue(all(isinstance(token, int) for token in rect.tokens))
             self.assertTrue(all(length == 0 for _, length, _ in rect.runs))
+        self.assertEqual(len(rects), calibration + len(generate_cases.MEASURED_PLAN))
+        for rect in rects[calibration:]:
+            self.assertTrue(any(isinstance(token, tuple) for token in rect.tokens))
 
     def test_generator_reproduces_cases(self):
         with tempfile.TemporaryDirectory() as directory:
