@@ -23,7 +23,9 @@ Run                   What it covers
 ``reset_core``        a core reset in mid-traffic, an access in the first cycle after it, a reset
                       during a hash probe, and the test-mode bypass
 ``reset_out``         an output reset in mid-traffic and the rest of the cut rectangle
-``workload``          sustained screen-like content, engine rate, concurrency, input stalls
+``workload``          sustained screen-like content, engine rate, concurrency, input stalls, and
+                      the stall bound of hash probes on a checkerboard and on four colors of one
+                      hash (case ``probes``)
 ``random`` (2 seeds)  random mixes with configuration packets
 ====================  ============================================================================
 

@@ -887,6 +887,20 @@ def case_overlap(rng):
     return stim.words
 
 
+PROBE_COLORS = [0x000000, 0x080100, 0x100200, 0x180300]
+
+
+def case_probes(rng):
+    """Lookups that read further hash entries, for the input stall bound: a 16 x 32 checkerboard
+    of two colors of hash 0, then a 512 x 1 rectangle of four colors of hash 0 whose fourth color
+    fills the other 508 pixels."""
+    assert all(model.color_hash(color) == 0 for color in PROBE_COLORS)
+    stim = Stimulus(rng)
+    stim.rectangle(16, 32, [PROBE_COLORS[(x + y) % 2] for y in range(32) for x in range(16)])
+    stim.rectangle(512, 1, PROBE_COLORS + [PROBE_COLORS[3]] * 508)
+    return stim.words
+
+
 RANDOM_KINDS = ["solid", "two", "palette", "many_palette", "smooth", "noise", "bright", "text", "ramp",
                 "same_hash", "repeat"]
 
@@ -1025,6 +1039,8 @@ def generate(directory=CASES_DIRECTORY):
     rectangles = write_case(directory, "calibration", case_calibration(random.Random(707)),
                             model.Encoder(trace=True))
     check_calibration(rectangles)
+    rectangles = write_case(directory, "probes", case_probes(random.Random(909)), model.Encoder())
+    assert [(rect.encoding, len(rect.palette)) for rect in rectangles] == [(model.BITMAP, 2), (model.PALETTE, 4)]
     rectangles = write_case(directory, "overlap", case_overlap(random.Random(808)), model.Encoder())
     pairs = [(rect.stream, following.stream) for rect, following in zip(rectangles, rectangles[1:])
              if rect.width * rect.height >= 480 and following.width * following.height >= 480]

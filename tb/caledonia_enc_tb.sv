@@ -1016,6 +1016,94 @@ module caledonia_enc_tb;
         report_engine_rate();
     endtask
 
+    // Probe stalls. After another core reset, the probes case takes the place of phase 0, whose
+    // packets are all out, and each rectangle goes alone with pix_valid high from its header to
+    // its last pixel. A lookup that reads further hash entries may stall the input for one cycle
+    // for each of them, so a rectangle's stall cycles are bounded by the further entries that its
+    // lookups read, counted below by the specification's rule, plus a few cycles for the header
+    // and for the lookups just after a new color.
+    localparam int SpareStallCycles = 8;
+
+    function automatic int further_entries(input int phase, input int first, input int last);
+        logic [23:0] colors [256];
+        bit          taken [256];
+        logic [23:0] color;
+        logic [31:0] word;
+        logic [7:0]  entry;
+        int          probe;
+        int          counted;
+        int          further;
+
+        foreach (taken[e])
+            taken[e] = 1'b0;
+        counted = 0;
+        further = 0;
+        for (int index = first; index <= last; index++) begin
+            word = input_word(phase, index);
+            color = word[23:0];
+            for (probe = 0; probe < 4; probe++) begin
+                entry = (color[23:16] ^ rotate_left(color[15:8], 3) ^ rotate_left(color[7:0], 6)) + 8'(probe);
+                if (!taken[entry] || colors[entry] == color)
+                    break;
+            end
+
+            // no lookup after a probe overflow or the palette limit's reset value
+            if (probe == 4)
+                return further + 3;
+            further += probe;
+            if (!taken[entry]) begin
+                if (counted == 64)
+                    return further;
+                taken[entry] = 1'b1;
+                colors[entry] = color;
+                counted++;
+            end
+        end
+        return further;
+    endfunction
+
+    task automatic run_probe_stalls();
+        string names [2] = '{"checkerboard", "four_colors"};
+        int    words;
+        int    stalls;
+        int    further;
+        int    bound;
+
+        #(0.3 * core_period);
+        core_rst_n = 1'b0;
+        last_progress = core_cycle;
+        repeat (8) @(posedge core_clk);
+        #(0.55 * core_period);
+        core_rst_n = 1'b1;
+        load_case(0, "probes");
+        if (rect_count[0] != 2) begin
+            fail($sformatf("probes: %0d rectangles in the case, 2 expected", rect_count[0]));
+            return;
+        end
+        input_phase = 0;
+        output_phase = 0;
+        next_packet[0] = 0;
+        while (pix_ready !== 1'b1)
+            step();
+
+        for (int rect = 0; rect < 2; rect++) begin
+            words = rect_end[0][rect] - rect_header[0][rect] + 1;
+            further = further_entries(0, rect_header[0][rect] + 1, rect_end[0][rect]);
+            bound = further + SpareStallCycles;
+            stalls = stall_cycles;
+            drive(0, rect_header[0][rect], rect_end[0][rect]);
+            stalls = stall_cycles - stalls;
+            wait_packets(0, rect + 1);
+            idle(10);
+            $display("probes: %s, %0d words in %0d cycles, %0d further entries read, at most %0d stall cycles",
+                     names[rect], words, words + stalls, further, bound);
+            $display("FIGURE probe_stall_cycles_%s %0d", names[rect], stalls);
+            if (stalls > bound)
+                fail($sformatf("probes: %s stalled the input %0d cycles, over its bound of %0d",
+                               names[rect], stalls, bound));
+        end
+    endtask
+
     // Reset runs: phase 1 is cut by the reset while a rectangle comes in and a packet after
     // the first goes out
     task automatic cut_phase_one(input bit core);
@@ -1239,7 +1327,10 @@ module caledonia_enc_tb;
         last_progress = core_cycle;
 
         case (test_name)
-            "workload": run_workload();
+            "workload": begin
+                run_workload();
+                run_probe_stalls();
+            end
             "reset_core": begin
                 run_reset(1'b1);
                 run_probe_resets();
