@@ -50,7 +50,7 @@ are known, and none can be reached by legal input:
   it to 66.
 - ``match_select.sv`` line 23, engine 2, bit 7: stream 2 only ever carries palette indices,
   which are below 64.
-- ``color_counter.sv`` line 299 (``replay_count`` never reset): the count runs down while the
+- ``color_counter.sv`` line 372 (``replay_count`` never reset): the count runs down while the
   reset lasts, and every reset spans at least two clock edges.
 - ``color_palette.sv`` line 36, group 3 of either bank (the group's index compare stuck at 1):
   that group's clock gate then opens on every insert into the bank, and an insert of index i also
@@ -69,8 +69,8 @@ however many instances it has.
 =========  ======  =======  ==============
 Measure    Target  Reached  Points
 =========  ======  =======  ==============
-Lines      90%     99.60%   1,499 of 1,505
-Branches   90%     99.21%   630 of 635
+Lines      90%     99.61%   1,527 of 1,533
+Branches   90%     99.23%   646 of 651
 =========  ======  =======  ==============
 
 The points not reached are the default arms of the input parser's two state machines, which no

@@ -1,8 +1,9 @@
 // Counts the distinct colors of each rectangle and writes every pixel, with its palette index, to
-// the rectangle buffer. A pixel reads its hash-table entry as it enters the lookup pipeline and
-// compares it two cycles later, with the last three inserts forwarded because the table has not
-// taken them yet. A pixel that finds another color in its entry goes back to the head of the
-// pipeline to read the next entry, and the pixels behind it are replayed after it.
+// the rectangle buffer. A pixel reads its hash-table entry through port 1 as it enters the lookup
+// pipeline, and the entry after it through port 0 when no insert writes there, and compares both
+// two cycles later, with the last three inserts forwarded because the table has not taken them
+// yet. A pixel that finds other colors in both entries reads the next two at once and is compared
+// again two cycles later, and the pixels behind it are replayed after it.
 module color_counter (
     input  logic        clk,
     input  logic        rst_n,
@@ -78,8 +79,10 @@ module color_counter (
     lookup_slot_t  wait_slot;
     lookup_slot_t  compare_slot;
     lookup_slot_t  retry_slot;
-    lookup_slot_t  replay_slot [3];
+    lookup_slot_t  replay_slot [2];
     logic [1:0]    replay_count;
+    logic          wait_ahead;
+    logic          compare_ahead;
 
     table_insert_t insert_1;
     table_insert_t insert_2;
@@ -87,14 +90,22 @@ module color_counter (
 
     logic [255:0]  table_valid;
     logic [29:0]   table_data;
+    logic [29:0]   ahead_data;
     logic [31:0]   table_read_data;
+    logic [31:0]   ahead_read_data;
     logic          table_read_enable;
+    logic [7:0]    table_read_address;
+    logic          ahead_read;
+    logic [7:0]    ahead_address;
 
     logic          compare_taken_early;
     logic [2:0]    compare_match;
     logic [2:0]    compare_equal;
+    logic          ahead_taken_early;
+    logic [2:0]    ahead_match;
 
     logic          accept;
+    logic          retry;
     logic          restart;
 
     // Rectangle records, one for each buffer
@@ -129,23 +140,37 @@ module color_counter (
     end
 
     // Hash table
-    // The read port is turned off when it would address the word being written, so the read
-    // and write ports never meet. Forwarding supplies that entry instead.
-    assign table_read_enable = read_slot.valid & ~(insert_1.live & (insert_1.address == read_slot.address));
+    // A read takes two cycles to reach the compare, so a retry reads the next two entries at
+    // once. The compare ends late in the cycle, so the retry only switches the SRAM addresses
+    // at the pins, both prepared from registers. Port 1 is turned off when it would address the
+    // word being written, so the two ports never meet, and forwarding supplies that entry instead.
+    logic read_clash;
+    logic retry_clash;
+
+    assign read_clash = insert_1.live & (insert_1.address == read_slot.address);
+    assign retry_clash = insert_1.live & (insert_1.address == retry_slot.address);
+
+    assign table_read_address = retry ? retry_slot.address : read_slot.address;
+    assign table_read_enable = retry ? ~retry_clash : read_slot.valid & ~read_clash;
+    assign ahead_address = retry ? retry_slot.address + 8'd1 : read_slot.address + 8'd1;
+    assign ahead_read = ~insert_1.live & (retry | read_slot.valid);
 
     sram_256x32 u_hash_table (
-        .clk           (clk),
-        .write_enable  (insert_1.live),
-        .write_mask    (4'hF),
-        .write_address (insert_1.address),
-        .write_data    ({2'b00, insert_1.index, insert_1.color}),
-        .read_enable   (table_read_enable),
-        .read_address  (read_slot.address),
-        .read_data     (table_read_data)
+        .clk              (clk),
+        .port0_enable     (insert_1.live | ahead_read),
+        .port0_write      (insert_1.live),
+        .port0_mask       (4'hF),
+        .port0_address    (insert_1.live ? insert_1.address : ahead_address),
+        .port0_write_data ({2'b00, insert_1.index, insert_1.color}),
+        .port0_read_data  (ahead_read_data),
+        .read_enable      (table_read_enable),
+        .read_address     (table_read_address),
+        .read_data        (table_read_data)
     );
 
     always_ff @(posedge clk) begin
         table_data <= table_read_data[29:0];
+        ahead_data <= ahead_read_data[29:0];
     end
 
     // Compare stage
@@ -156,11 +181,24 @@ module color_counter (
     logic          same_color;
     logic [5:0]    entry_index;
     logic          entry_taken;
+    logic          ahead_forward_1;
+    logic          ahead_forward_2;
+    logic          ahead_forward_3;
+    logic          ahead_equal;
+    logic          ahead_same_color;
+    logic [5:0]    ahead_index;
+    logic          ahead_taken;
+    logic          ahead_known;
     logic          lookup;
+    logic          second;
+    logic [1:0]    last_probe;
+    logic          hit_first;
+    logic          empty_first;
+    logic          collide_first;
     logic          hit;
     logic          empty;
-    logic          collide;
-    logic          retry;
+    logic          exhausted;
+    logic [7:0]    insert_address;
     logic          insert;
     logic          stop;
     logic          resolve;
@@ -200,17 +238,51 @@ module color_counter (
     // The first pixel of a rectangle sees an empty table, whatever the valid bits still hold
     assign entry_taken = ~compare_slot.first & (compare_taken_early | forward_1);
 
+    // Next entry, read through port 0
+    assign ahead_forward_1 = ahead_match[0] & insert_1.live;
+    assign ahead_forward_2 = ahead_match[1] & insert_2.live;
+    assign ahead_forward_3 = ahead_match[2] & insert_3.live;
+    assign ahead_equal = ahead_data[23:0] == compare_slot.color;
+
+    always_comb begin
+        if (ahead_forward_1) begin
+            ahead_same_color = compare_equal[0];
+            ahead_index = insert_1.index;
+        end else if (ahead_forward_2) begin
+            ahead_same_color = compare_equal[1];
+            ahead_index = insert_2.index;
+        end else if (ahead_forward_3) begin
+            ahead_same_color = compare_equal[2];
+            ahead_index = insert_3.index;
+        end else begin
+            ahead_same_color = ahead_equal;
+            ahead_index = ahead_data[29:24];
+        end
+    end
+
+    // An empty or forwarded entry needs no read, so the next entry is unknown only when it holds
+    // an older color and an insert took port 0 in the cycle of the read.
+    assign ahead_taken = ahead_taken_early | ahead_forward_1;
+    assign ahead_known = compare_ahead | ~ahead_taken | ahead_forward_1 | ahead_forward_2 | ahead_forward_3;
+
+    // Outcome of both entries
     assign lookup = compare_slot.valid & (compare_slot.first | ~overflow);
-    assign hit = lookup & entry_taken & same_color;
-    assign empty = lookup & ~entry_taken;
-    assign collide = lookup & entry_taken & ~same_color;
-    assign retry = collide & (compare_slot.probe != 2'd3);
+    assign second = ahead_known & (compare_slot.probe != 2'd3);
+    assign last_probe = compare_slot.probe + 2'(second);
+    assign hit_first = lookup & entry_taken & same_color;
+    assign empty_first = lookup & ~entry_taken;
+    assign collide_first = lookup & entry_taken & ~same_color;
+    assign hit = hit_first | (collide_first & second & ahead_taken & ahead_same_color);
+    assign empty = empty_first | (collide_first & second & ~ahead_taken);
+    assign exhausted = collide_first & ~(second & (~ahead_taken | ahead_same_color));
+    assign retry = exhausted & (last_probe != 2'd3);
     assign insert = empty & (compare_slot.first | room);
-    assign stop = (collide & (compare_slot.probe == 2'd3)) | (empty & ~compare_slot.first & ~room);
+    assign stop = (exhausted & (last_probe == 2'd3)) | (empty & ~compare_slot.first & ~room);
     assign resolve = compare_slot.valid & ~retry;
+    assign insert_address = empty_first ? compare_slot.address : compare_slot.address + 8'd1;
 
     assign new_index = compare_slot.first ? 6'd0 : colors[5:0];
-    assign pixel_index = hit ? entry_index : new_index;
+    assign pixel_index = hit ? (hit_first ? entry_index : ahead_index) : new_index;
 
     assign compare_limit = record_palette_limit[compare_slot.buffer];
     assign room_after_insert = (colors + 7'd1) < compare_limit;
@@ -253,7 +325,7 @@ module color_counter (
         for (int entry = 0; entry < 256; entry++) begin
             if (compare_slot.valid && compare_slot.first) begin
                 table_valid[entry] <= compare_slot.address == 8'(entry);
-            end else if (insert && compare_slot.address == 8'(entry)) begin
+            end else if (insert && insert_address == 8'(entry)) begin
                 table_valid[entry] <= 1'b1;
             end
         end
@@ -273,7 +345,7 @@ module color_counter (
             insert_3 <= '0;
         end else begin
             insert_1.live <= insert;
-            insert_1.address <= compare_slot.address;
+            insert_1.address <= insert_address;
             insert_1.color <= compare_slot.color;
             insert_1.index <= new_index;
             insert_1.buffer <= compare_slot.buffer;
@@ -285,13 +357,14 @@ module color_counter (
     end
 
     // Lookup pipeline and replay
-    // A retry sends the compared pixel back to the read stage with the next entry. The two
-    // pixels behind it, and one accepted in the same cycle, wait in the replay slots. The
-    // replay slots copy the stages whenever they are idle, so a retry only has to set the count.
+    // A retry reads the compared pixel's next two entries in the same cycle and puts it back in
+    // the wait stage. The pixel in the wait stage reads again from the read stage, and the one
+    // in the read stage and one accepted in the same cycle wait in the replay slots. The replay
+    // slots copy the stages whenever they are idle, so a retry only has to set the count.
     always_comb begin
         retry_slot = compare_slot;
-        retry_slot.address = compare_slot.address + 8'd1;
-        retry_slot.probe = compare_slot.probe + 2'd1;
+        retry_slot.address = compare_slot.address + (second ? 8'd2 : 8'd1);
+        retry_slot.probe = last_probe + 2'd1;
     end
 
     assign restart = replay_count != 2'd0;
@@ -303,37 +376,39 @@ module color_counter (
             compare_slot <= '0;
             replay_slot[0] <= '0;
             replay_slot[1] <= '0;
-            replay_slot[2] <= '0;
             replay_count <= 2'd0;
             pixel_ready <= 1'b0;
+            wait_ahead <= 1'b0;
+            compare_ahead <= 1'b0;
             compare_taken_early <= 1'b0;
             compare_match <= 3'b000;
             compare_equal <= 3'b000;
+            ahead_taken_early <= 1'b0;
+            ahead_match <= 3'b000;
         end else begin
             if (retry) begin
-                read_slot <= retry_slot;
+                read_slot <= wait_slot;
             end else if (restart) begin
                 read_slot <= replay_slot[0];
             end else begin
                 read_slot <= input_slot;
             end
 
-            wait_slot <= read_slot;
-            wait_slot.valid <= read_slot.valid & ~retry;
+            wait_slot <= retry ? retry_slot : read_slot;
+            wait_ahead <= ahead_read;
             compare_slot <= wait_slot;
             compare_slot.valid <= wait_slot.valid & ~retry;
+            compare_ahead <= wait_ahead;
 
             if (replay_count <= 2'd1) begin
-                replay_slot[0] <= wait_slot;
-                replay_slot[1] <= read_slot;
-                replay_slot[2] <= restart ? replay_slot[0] : input_slot;
+                replay_slot[0] <= read_slot;
+                replay_slot[1] <= restart ? replay_slot[0] : input_slot;
             end else begin
                 replay_slot[0] <= replay_slot[1];
-                replay_slot[1] <= replay_slot[2];
             end
 
             if (retry) begin
-                replay_count <= 2'd3;
+                replay_count <= 2'd2;
             end else if (restart) begin
                 replay_count <= replay_count - 2'd1;
             end
@@ -343,12 +418,16 @@ module color_counter (
             // While the first pixel of a rectangle is compared, the valid bits still belong to the
             // rectangle before, so they are masked for the pixel behind it.
             compare_taken_early <= table_valid[wait_slot.address] & ~kill;
-            compare_match[0] <= wait_slot.address == compare_slot.address;
+            compare_match[0] <= wait_slot.address == insert_address;
             compare_equal[0] <= wait_slot.color == compare_slot.color;
             compare_match[1] <= wait_slot.address == insert_1.address;
             compare_equal[1] <= wait_slot.color == insert_1.color;
             compare_match[2] <= wait_slot.address == insert_2.address;
             compare_equal[2] <= wait_slot.color == insert_2.color;
+            ahead_taken_early <= table_valid[wait_slot.address + 8'd1] & ~kill;
+            ahead_match[0] <= wait_slot.address + 8'd1 == insert_address;
+            ahead_match[1] <= wait_slot.address + 8'd1 == insert_1.address;
+            ahead_match[2] <= wait_slot.address + 8'd1 == insert_2.address;
         end
     end
 
