@@ -25,7 +25,9 @@ Run                   What it covers
 ``reset_out``         an output reset in mid-traffic, 1.4 ns before a ``core_clk`` edge with
                       ``pix_ready`` high, and the rest of the cut rectangle
 ``workload``          sustained screen-like content, engine rate on literal data and on data with
-                      matches, write-back tails, concurrency, input stalls
+                      matches, write-back tails, concurrency, input stalls, and the stall bound of
+                      hash probes on a checkerboard and on four colors of one hash (case
+                      ``probes``)
 ``random`` (2 seeds)  random mixes with configuration packets
 ====================  ============================================================================
 
@@ -71,7 +73,7 @@ the run on the RTL of 7e83abc. Five survivors are known, and none can be reached
   read word 8, so the early write finds that pixel already read.
 - ``match_select.sv`` line 23, engine 2, bit 7: stream 2 only ever carries palette indices,
   which are below 64.
-- ``color_counter.sv`` line 299 (``replay_count`` never reset): the count runs down while the
+- ``color_counter.sv`` line 372 (``replay_count`` never reset): the count runs down while the
   reset lasts, and every reset spans at least two clock edges.
 - ``color_palette.sv`` line 37, group 3 of either bank (the group's index compare stuck at 1):
   that group's clock gate then opens on every insert into the bank, and an insert of index i also
@@ -90,8 +92,8 @@ however many instances it has.
 =========  ======  =======  ==============
 Measure    Target  Reached  Points
 =========  ======  =======  ==============
-Lines      90%     99.61%   1,517 of 1,523
-Branches   90%     99.22%   633 of 638
+Lines      90%     99.61%   1,527 of 1,533
+Branches   90%     99.23%   646 of 651
 =========  ======  =======  ==============
 
 The points not reached are the default arms of the input parser's two state machines, which no
