@@ -442,8 +442,8 @@ capture        1              0            not a signed-off mode, so it has no t
 =============  =============  ===========  ==========================================================
 
 ``test_mode`` and ``scan_en`` are static in each mode and reach many registers, so they have no
-timing budget. In test mode the reset synchronizers are bypassed, which is why the reset pins
-must stay high during shift.
+timing budget. ``test_mode`` may change only while both resets are asserted. In test mode the
+reset synchronizers are bypassed, which is why the reset pins must stay high during shift.
 
 Port budgets
 ------------

@@ -40,7 +40,7 @@ source never withdraws a word it has offered, and ``pix_ready`` and ``enc_tvalid
 registers. ``pix_valid`` may be low between any two words.
 
 In functional operation ``test_mode`` and ``scan_en`` are held low. ``scan_out`` is then
-undefined.
+undefined. ``test_mode`` may change only while both resets are asserted.
 
 Clocks
 ------

@@ -1373,21 +1373,25 @@ module caledonia_enc_tb;
         idle(20);
         reset_while_probing(24'h30_4050);
 
-        // into test mode and back under a core reset
+        // into test mode and back under both resets, since test_mode is static outside them
         #(0.3 * core_period);
         core_rst_n = 1'b0;
+        out_rst_n = 1'b0;
         test_mode = 1'b1;
         repeat (4) @(posedge core_clk);
         #(0.45 * core_period);
+        out_rst_n = 1'b1;
         core_rst_n = 1'b1;
         idle(8);
         reset_while_probing(24'h60_7080);
         #(0.3 * core_period);
         core_rst_n = 1'b0;
+        out_rst_n = 1'b0;
         repeat (3) @(posedge core_clk);
         test_mode = 1'b0;
         repeat (3) @(posedge core_clk);
         #(0.45 * core_period);
+        out_rst_n = 1'b1;
         core_rst_n = 1'b1;
         ready_percent = 100;
         idle(20);
