@@ -75,8 +75,11 @@ First review
    * - 9
      - A displaced color stalls every lookup (1.5 cycles a pixel in a checkerboard)
      - medium
-     - Accepted: the input is not the bottleneck. The stall rate is measured
-     - ``workload`` (input stall figure)
+     - Accepted at one stall cycle for each further entry read. Each lookup reads its hash
+       entry and the next one through the two ports, so a color displaced by one entry costs
+       none
+     - ``workload`` (case ``probes``: a checkerboard of two colors of one hash and four colors
+       of one hash, each held to its stall bound)
    * - 10
      - A two-edge match loop falls below one byte a cycle on back-to-back short matches
      - high
