@@ -204,3 +204,80 @@ model for 200,000 random cycles. No functional fault was shown.
      - low
      - Plan's Floorplan section rewritten for the palette's corner region
      - trial global routes T23 and T24
+
+Reset handshake
+---------------
+
+The reset handshake between the two domains was added after the first full pass, so that each
+domain sees the other's reset only at its own clock edges. Its first form was reviewed against
+the statement of work, the plan and the interface specification alone, with an event-level model
+of the handshake swept over clock phases, reset timings from 0.5 ns pulses up, and slowed clocks,
+in which a bit changing near an edge could resolve either way. The RTL was not read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - A second core reset just after the core drops its request: the core takes the output
+       side's late answer to the first request for an answer to the second, lets the data path
+       go, and then takes the output side's next answer for an output reset, so ``pix_ready``
+       falls with no reset and a word taken after it rose is lost
+     - high
+     - A core reset no longer resets the handshake's own state, only the data path and a
+       pending request, which starts only when no handshake is under way; the answer
+       synchronizer keeps running through a core reset; the state starts from the output reset
+       of every power-up
+     - ``reset_core`` (60 pairs of 0.5 ns core resets, the second stepped through the first
+       one's handshake, each followed by a fill that must come out whole); it fails on the first
+       form in pair 21
+   * - 2
+     - The plan did not say which reset clears the FIFO write side; read as "every core
+       register", a core reset clears the write pointer at once and the read side can send a
+       stale word
+     - high
+     - The plan's reset table gives the write pointer to the handshake alone, and the interface
+       specification's core reset row names the exception
+     - the handshake as built; ``reset_core``
+   * - 3
+     - The bound on ``pix_ready`` after a reset did not hold for a slow ``out_clk`` and did not
+       say how its two terms combine
+     - medium
+     - Fourteen ``out_clk`` cycles and eighteen ``core_clk`` cycles, counted together, from
+       the end of the later reset
+     - every run's check of ``pix_ready`` after a reset
+   * - 4
+     - The plan did not say when ``read_armed`` falls, and a state that waited for the
+       request to fall before clearing it would deadlock
+     - medium
+     - ``read_armed`` falls at the next ``out_clk`` edge after ``read_held``, whatever the
+       request; stated in the plan
+     - ``reset_core`` (double resets)
+   * - 5
+     - An output reset from answer 01 changes both answer bits at once
+     - low
+     - The core can read 00 or 11 for one cycle, and neither makes it act; stated in the plan
+     - by the structure
+   * - 6
+     - An output reset resets the read pointer at once while the core may still write
+     - low
+     - The core's writes in those cycles are cleared by the handshake that follows before the
+       read side lets go; stated in the plan
+     - ``reset_out``
+   * - 7
+     - With both resets overlapping, whether a packet open at the time ends with the abort
+       marker depends on which reset reaches the output stage first
+     - low
+     - The interface specification and the integration notes say that the outcome is free
+     - not tested
+   * - 8
+     - The bound after a reset counted from either reset's end, which fails for overlapping
+       resets
+     - low
+     - Counted from the end of the later reset
+     - every run's check of ``pix_ready`` after a reset

@@ -326,10 +326,10 @@ and the hold uncertainty 0.05 ns. The duty cycle of ``core_clk`` must stay betwe
 at the block's pin, after the level above's tree. The block is timed with the falling edge at
 7.333 ns, the latest that the range allows, because the window SRAMs give their read data after
 the falling edge and the match loop ends at the next rising edge, so the shortest low phase
-binds. The only paths between the functional clocks are the output FIFO's pointers through
-``sync_2ff`` and the FIFO words that they qualify, each held to one core period, so the level
-above must not time the two clocks as synchronous. In shift the tester runs both clocks in
-phase, and paths between them are timed.
+binds. The only paths between the functional clocks are the output FIFO's pointers and the reset
+handshake's request and answer bits through ``sync_2ff``, and the FIFO words that the pointers
+qualify, each held to one core period, so the level above must not time the two clocks as
+synchronous. In shift the tester runs both clocks in phase, and paths between them are timed.
 
 Each clock has its own tree inside the block. The insertion from the clock pin to the
 registers is given as the mean over all registers, which the port budgets count from, and as the
@@ -355,26 +355,31 @@ Resets
 Each domain has an active-low reset pin, asserted asynchronously and released through
 ``reset_sync`` two cycles of its clock after the pin rises. Both resets reach both domains, but
 each domain sees the other's reset only through a synchronized handshake, at its own clock
-edges. ``core_rst_n`` empties the FIFO's read side in the ``out_clk`` domain within four
-``out_clk`` cycles, and ``out_rst_n`` resets the core's data path in the ``core_clk`` domain
-within four ``core_clk`` cycles. Until then the other domain's port goes on as before, so
-``pix_ready`` still falls only at a ``core_clk`` edge, and a word taken while it is high is
-counted by the parser. The data path leaves reset once both sides of the FIFO have been cleared,
-so the level above must keep both clocks running through a reset of either domain until
-``pix_ready`` has risen again. In test mode the synchronizers are bypassed and each pin acts on
+edges. ``core_rst_n`` empties the FIFO's read side in the ``out_clk`` domain within one
+``core_clk`` cycle and four ``out_clk`` cycles, and ``out_rst_n`` resets the core's data path in
+the ``core_clk`` domain within four ``core_clk`` cycles. Until then the other domain's port goes
+on as before, so ``pix_ready`` still falls only at a ``core_clk`` edge, and a word taken while
+it is high is counted by the parser. The data path leaves reset once both sides of the FIFO have
+been cleared, so the level above must keep both clocks running through a reset of either domain
+until ``pix_ready`` has risen again. At power-up both resets must be asserted, with
+``out_rst_n`` spanning three rising edges of ``core_clk``, since the handshake takes its first
+state from the output reset. In test mode the synchronizers are bypassed and each pin acts on
 the registers of both domains directly, so a reset ends at the pin's release.
 
 =============================  ====================================================================
 Reset                          Outcome
 =============================  ====================================================================
-``core_rst_n`` alone           every core register is reset, configuration returns to its reset
-                               values, every stream has a reset waiting, and every rectangle not
-                               wholly sent when the FIFO's read side is emptied is lost with it
+``core_rst_n`` alone           every core register is reset (the reset handshake's state and the
+                               FIFO's write pointer are cleared by the handshake), configuration
+                               returns to its reset values, every stream has a reset waiting, and
+                               every rectangle not wholly sent when the FIFO's read side is
+                               emptied is lost with it
 ``out_rst_n`` alone            the output side and the core's data path are reset, so every
                                stream has a reset waiting and every rectangle not yet sent is lost.
                                The input parser and configuration keep their state
-both                           as for ``core_rst_n``, with the output side reset as well. Both
-                               released in one cycle also count as a core reset
+both                           as for ``core_rst_n``, with the output side reset as well. A packet
+                               open at the time ends with the abort marker or is dropped without
+                               one, whichever reset reaches the output stage first
 =============================  ====================================================================
 
 No beat ends a packet that ``out_rst_n`` cuts, so the packet engine must be reset with
@@ -385,13 +390,15 @@ What each port does during a reset and right after it:
 =================  ==================================================================================
 Port               During and after a reset
 =================  ==================================================================================
-``pix_ready``      low while the core or the data path is in reset. It rises within six ``out_clk``
-                   cycles and ten ``core_clk`` cycles of the end of either reset. After a core
-                   reset the first word accepted is read as a header. After an
+``pix_ready``      low while the core or the data path is in reset. It rises within fourteen
+                   ``out_clk`` cycles and eighteen ``core_clk`` cycles, counted together, of the end
+                   of the later reset. After a core reset the first word accepted is read as a
+                   header. After an
                    output reset the parser goes on counting the rectangle or configuration packet
                    in progress, drops its pixels and keeps its register writes
 ``enc_tvalid``     low while the output side is in reset. After a core reset alone, beats that the
-                   FIFO holds go on for up to four ``out_clk`` cycles, a beat offered by then stays
+                   FIFO holds go on for up to one ``core_clk`` cycle and four ``out_clk`` cycles,
+                   a beat offered by then stays
                    offered until it is taken, and an open packet is ended by one more beat with
                    ``enc_tlast`` = 1, ``enc_tuser`` = 1 and ``enc_tkeep`` = 0
 ``enc_tlast``,     known from the end of a reset, as are ``pix_ready`` and ``enc_tvalid`` (the

@@ -298,14 +298,17 @@ is low while the output side is in reset. A reset acts on its own domain at its 
 ends two cycles of its clock after release. The other domain sees it only through a
 synchronized handshake, at one of its own clock edges. An output reset reaches the core's data
 path within four ``core_clk`` cycles of its assertion, and a core reset reaches the output FIFO's
-read side within four ``out_clk`` cycles. Until then both ports go on as before. A word that the
+read side within one ``core_clk`` cycle and four ``out_clk`` cycles. Until then both ports go on
+as before. A word that the
 input takes while ``pix_ready`` is still high is counted by the parser, and beats that the FIFO
 holds are still offered on ``enc_*``.
 
 =================================  =====================================================================
 Event                              Outcome
 =================================  =====================================================================
-``core_rst_n`` alone               Every core register is reset. Configuration returns to its reset
+``core_rst_n`` alone               Every core register is reset, apart from the reset handshake's
+                                   own state and the output FIFO's write pointer, which the
+                                   handshake clears. Configuration returns to its reset
                                    values and every stream has a reset waiting. Every rectangle not
                                    wholly sent when the reset reaches the FIFO's read side is lost,
                                    since the FIFO is emptied then. On ``enc_*``, a beat offered by
@@ -320,12 +323,16 @@ Event                              Outcome
                                    and configuration keep their state: the rest of a rectangle or
                                    configuration packet in progress is still counted, its pixels are
                                    dropped and its register writes are kept
-Both at once                       As for ``core_rst_n``, with the output side reset as well
+Both at once                       As for ``core_rst_n``, with the output side reset as well. A
+                                   packet open at the time ends with the abort marker or is
+                                   dropped without one, whichever reset reaches the output stage
+                                   first, so the outcome is free
 =================================  =====================================================================
 
-The data path leaves reset once both sides of the output FIFO have been cleared. After either
-reset ends, ``pix_ready`` rises within six ``out_clk`` cycles and ten ``core_clk`` cycles, and
-after a core reset the first word accepted is read as a header. The first rectangle whose header
+The data path leaves reset once both sides of the output FIFO have been cleared. After the
+later of the two resets ends, ``pix_ready`` rises within fourteen ``out_clk`` cycles and eighteen
+``core_clk`` cycles, counted together, and after a core reset the first word accepted is read as
+a header. The first rectangle whose header
 is accepted after ``pix_ready`` has risen is encoded normally, with a zlib header on its stream.
 
 In test mode (``test_mode`` high) the reset synchronizers are bypassed, so that scan controls
@@ -334,7 +341,8 @@ a reset ends at the pin's release instead of two cycles later. The outcome of ea
 the table above.
 
 A reset pulse may be shorter than a clock period. In test mode an ``out_rst_n`` pulse must span a
-rising edge of ``core_clk``.
+rising edge of ``core_clk``. At power-up both resets must be asserted, and ``out_rst_n`` must
+span three rising edges of ``core_clk``.
 
 Shared resources
 ----------------

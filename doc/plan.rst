@@ -32,7 +32,7 @@ the shortest low phase.
 
 Each domain has an active-low reset, asserted asynchronously and released through
 ``reset_sync`` two edges later. In ``test_mode`` the synchronizer is bypassed so that the pin
-controls the registers. Four resets come out of the two pins:
+controls the registers. Five resets come out of the two pins:
 
 ==================  ========  =========================  =========================================
 Reset               Clock     Asserted by                Resets
@@ -40,23 +40,40 @@ Reset               Clock     Asserted by                Resets
 core_rst_n_sync     core_clk  core_rst_n                 input parser, configuration registers
 datapath_rst_n      core_clk  core_rst_n or handshake    color counter, buffers, scheduler, feeders,
                                                          engines, formatter
+fifo_write_rst_n    core_clk  handshake                  FIFO write pointer and its synchronizer
 out_rst_n_sync      out_clk   out_rst_n                  output stage
 fifo_read_rst_n     out_clk   out_rst_n or handshake     FIFO read side
 ==================  ========  =========================  =========================================
 
 A reset of one domain reaches the other only through ``reset_handshake``, so that no register
 changes between its own clock's edges except at its own reset, and the registers that sample it
-all see one value at an edge. The handshake has four phases. The core raises ``flush_request`` at a core
-reset, or when it sees the output side held without having seen the request, which is how an
-output reset shows. The request holds the data path in reset. The output side holds its FIFO
-read side in reset (``read_held``) and then marks that it has seen the request
-(``read_armed``). The core clears the FIFO write pointer while the read side is held, drops the
-request, and the read side lets go once it sees the request gone. Writes into the FIFO start
-again only when the core has seen the read side let go. Each pointer therefore changes only
-while the other side is held or, outside resets, one Gray step at a time, so a stale FIFO entry
-can never look valid, whichever synchronizer resolves first. The answer bits step through 00,
-10, 11 and 01 one bit at a time, so the core's two-bit synchronizer always reads a state of
-the sequence.
+all see one value at an edge. The handshake has four phases. The core raises ``flush_request``
+when a core reset is pending and no handshake is under way, or whenever it sees the output side
+held without having seen a request (``read_held`` without ``read_armed``), which is how an
+output reset shows. The output side holds its FIFO read side in reset (``read_held``) and then
+marks that it has seen the request (``read_armed``). On that answer the core clears the FIFO
+write pointer (``write_cleared``) and drops the request, and the read side lets go once it sees
+the request gone. ``read_armed`` falls at the next ``out_clk`` edge, whatever the request.
+The data path is held from a reset until the core has seen the read side let go with no reset
+pending, and the FIFO takes no word until then.
+
+A core reset resets only the data path and the pending request, not the handshake's own state
+(``flush_request``, ``write_cleared``). A handshake cut by a core reset would leave the output
+side answering a request that the core no longer remembered, and the core could take that late
+answer for one to a new request and let words into the FIFO just before the read side is reset
+again. Every power-up asserts ``out_rst_n`` too, and ``read_held`` without ``read_armed`` sets
+the request whatever the state, so the handshake starts from a known state once ``out_rst_n``
+has spanned three ``core_clk`` edges. The core's synchronizer of the answer keeps running through
+a core reset for the same reason, so the core never reads a reset value as an answer.
+
+The write pointer is cleared only while the read side is held, and the read side lets go only
+after the pointer is clear, so the read side never sees it jump and a stale FIFO entry can
+never look valid, whichever synchronizer resolves first. The answer bits step through 00, 10,
+11 and 01 one bit at a time, except when ``out_rst_n`` forces 10 from 01. The core may then
+read 00 or 11 for one cycle, and neither makes it act. An output reset also resets the read
+pointer at once while the core may still write. The core's view of it can then be wrong for a
+few cycles, and it can overwrite words, but the data path is reset within four ``core_clk``
+cycles and the handshake clears everything written meanwhile before the read side lets go.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~

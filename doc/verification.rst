@@ -21,7 +21,8 @@ Run                   What it covers
 ``overlap``           every ordered pair of streams compressing at once, in both buffers
 ``backpressure``      random input gaps and ``enc_tready`` back-pressure
 ``reset_core``        a core reset in mid-traffic, late in an ``out_clk`` cycle, an access in the
-                      first cycle after it, a reset during a hash probe, and the test-mode bypass
+                      first cycle after it, a reset during a hash probe, the test-mode bypass, and
+                      pairs of short core resets stepped through the reset handshake
 ``reset_out``         an output reset in mid-traffic, 1.4 ns before a ``core_clk`` edge with
                       ``pix_ready`` high, and the rest of the cut rectangle
 ``workload``          sustained screen-like content, engine rate on literal data and on data with

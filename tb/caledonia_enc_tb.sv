@@ -372,8 +372,8 @@ module caledonia_enc_tb;
         if (in_reset && pix_ready !== 1'b0)
             fail("pix_ready high while the core or the data path is in reset");
 
-        // pix_ready rises within six out_clk cycles and ten core_clk cycles of the reset
-        // ending, or four core_clk cycles in test mode
+        // pix_ready rises within fourteen out_clk cycles and eighteen core_clk cycles of the
+        // reset ending, counted together, or four core_clk cycles in test mode
         if (core_rst_n && out_rst_n && (core_high_edges == 1 || out_high_core_edges == 1))
             ready_deadline = core_cycle + ready_cycles();
         if (ready_deadline >= 0) begin
@@ -421,7 +421,7 @@ module caledonia_enc_tb;
     function automatic int ready_cycles();
         if (test_mode)
             return 6;
-        return $rtoi($ceil((6.0 * OutPeriod + 10.0 * core_period) / core_period));
+        return $rtoi($ceil((14.0 * OutPeriod + 18.0 * core_period) / core_period));
     endfunction
 
     // Output monitor: AXI4-Stream rules and packet comparison
@@ -1368,6 +1368,63 @@ module caledonia_enc_tb;
         idle(10);
     endtask
 
+    // Two short core resets, the second one at a delay that steps through the first one's
+    // handshake, each followed by a fill rectangle that must come out whole. A second reset
+    // must not make the block drop a word that it took after pix_ready rose.
+    localparam int DoubleResetSteps = 60;
+
+    task automatic run_double_resets();
+        logic [31:0] header;
+        logic [23:0] color;
+        longint      released;
+        bit          taken;
+        int          waited;
+
+        ready_percent = 0;
+        header = 32'h1000_0000 | 32'(1 << 16) | 32'(1);
+        for (int trial = 0; trial < DoubleResetSteps; trial++) begin
+            color = 24'h20_0000 | 24'(trial * 24'h0103);
+            #(0.3 * core_period);
+            core_rst_n = 1'b0;
+            #0.5;
+            core_rst_n = 1'b1;
+            #(4.1 * trial);
+            core_rst_n = 1'b0;
+            #0.5;
+            core_rst_n = 1'b1;
+            released = core_cycle;
+            last_progress = core_cycle;
+
+            offer(header, taken);
+            if (core_cycle - released > ready_cycles() + 1)
+                fail($sformatf("double reset %0d: first word taken %0d cycles after the second reset",
+                               trial, core_cycle - released));
+            offer({8'h00, color}, taken);
+            pix_valid = 1'b0;
+
+            waited = 0;
+            while (enc_tvalid !== 1'b1 && waited < 300) begin
+                step();
+                waited++;
+            end
+            if (enc_tvalid !== 1'b1 || enc_tdata !== {32'h0, color[7:0], color[15:8], color[23:16], 8'h80}
+                || enc_tkeep !== 8'h0f || enc_tlast !== 1'b1 || enc_tuser !== 1'b0)
+                fail($sformatf("double reset %0d: fill after the resets: enc_tvalid %b, enc_tdata 0x%016x",
+                               trial, enc_tvalid, enc_tdata));
+
+            // the held beat goes with an output reset
+            #(0.3 * OutPeriod);
+            out_rst_n = 1'b0;
+            repeat (3) @(posedge out_clk);
+            #(0.4 * OutPeriod);
+            out_rst_n = 1'b1;
+            last_progress = core_cycle;
+            idle(4);
+        end
+        ready_percent = 100;
+        idle(20);
+    endtask
+
     task automatic run_probe_resets();
         ready_percent = 0;
         idle(20);
@@ -1452,6 +1509,7 @@ module caledonia_enc_tb;
             "reset_core": begin
                 run_reset(1'b1);
                 run_probe_resets();
+                run_double_resets();
             end
             "reset_out": run_reset(1'b0);
             default: run_single(1'b0);
