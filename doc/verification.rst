@@ -93,8 +93,8 @@ however many instances it has.
 =========  ======  =======  ==============
 Measure    Target  Reached  Points
 =========  ======  =======  ==============
-Lines      90%     99.61%   1,527 of 1,533
-Branches   90%     99.23%   646 of 651
+Lines      90%     99.62%   1,562 of 1,568
+Branches   90%     99.25%   660 of 665
 =========  ======  =======  ==============
 
 The points not reached are the default arms of the input parser's two state machines, which no

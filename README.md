@@ -9,40 +9,37 @@ macros, built with our own Yosys and OpenROAD flow.
 
 ![Routed layout of run R6](runs/routed_r6.png)
 
-The block is not signed off, and no release has been made. Run R6 is `make -j 3 signoff` on a
-clean checkout with an empty build folder: it started at 3fd7400, and the checkout moved to
-11690f3 before the ECO stage and to b1d4b06 before the views, commits whose flow files differ
-only in the ECO script that the later stages read. It ended in SIGNOFF FAIL with 26 checks
-passed. Routing, DRC with the kit's deck, LVS, antennas, the clock trees, IR drop, power and the
-hand-off views pass, and so do the scan shift simulation and the four-state reset check. Setup
-misses by 1.146 ns at ss on five paths from `scan_in` into the first register of a chain, and
-hold by 0.027 ns at tt in shift on two of the same paths, both because the shift SDC timed the
-scan ports against both clocks; 835bfbb times each against its own chain's clock. 1,166 pins
-miss the slew limit at ss, on about 196 drivers whose routes detour or carry many antenna
-diodes; the ECO stage now repairs them (1ac03c5, 0dffa92), but no run has yet taken that to
-sign-off. R7, a clean checkout of 835bfbb, reached a detailed route with no router violation
-and global-route setup of +1.241 ns (R6: +0.569 ns), and its detailed-route stage stopped on one
-antenna net that the diode rounds pass over. With 8ccd480, which routes such a net again with
-its runs on the violated layer lifted two layers, R7's detailed route ended with 0 router
-violations and 0 antenna nets. Its first ECO did not converge, because the 20% slew margin of
-5814181 changed so many cells that the incremental global route rerouted much of the block;
-0dffa92 repairs without the margin, with buf_4 output buffers and strong buffers on the nets
-left over a limit, and R7's ECO runs again with it. Both correlation figures miss. `runs/README.rst` holds the runs, and
-`signoff/pending` the open items.
+The block is not signed off, and no release has been made. The RTL was revised after the last
+runs that reached sign-off (R6) or a detailed route (R7), in commits aa1092e to c2fb509. A reset
+of one domain now reaches the other only through a synchronized handshake, so `pix_ready` and
+the output stage change only at their own clock's edges. Each hash lookup reads its table entry
+and the next one through the two ports, so a color displaced by one entry no longer stalls the
+input. Full-color compressed data leaves lane 3 of the rectangle buffer once the feeder has
+passed the word, so no write-back backlog outlasts a rectangle's data. The bench, coverage and
+mutant checks pass on this RTL. The first layout run of the revision, R8 (`make -j 3 signoff`
+on a clean checkout of d50c036 with an empty build folder, before the handshake's final form in
+c2fb509), placed and built the clock tree with setup slack of +1.410 ns at ss, and its global
+route ended with an overflow of 2,203, so the stage failed and the run stopped there
+(`runs/README.rst`, section RTL revision). The layout figures
+below are therefore R6's, on the earlier RTL. R6 ended in SIGNOFF FAIL with 26 checks passed:
+setup missed at the scan inputs and slew on about 196 drivers, for causes that have fixes in
+the flow since (835bfbb, 0dffa92), and both correlation figures miss. `signoff/pending` holds
+the open items.
 
 ## Targets
 
-Figures name their commit and run (`runs/README.rst`). R6 is the clean checkout's
-`make -j 3 signoff` described above; G15 is the global route of the tree C9 (609e059), which R6
-reproduced; R3 is the earlier dirty pass of baf2601.
+Figures name their commit and run (`runs/README.rst`). The function figures come from the RTL of
+c2fb509. The layout figures come from R6, the clean checkout's `make -j 3 signoff` on the RTL
+before aa1092e; G15 is the global route of the tree C9 (609e059), which R6 reproduced; R3 is the
+earlier dirty pass of baf2601.
 
 | Target | Statement of work | Measured | Commit, run |
 |---|---|---|---|
 | Core clock, setup at ss 100C 1.60 V | 13.333 ns, WNS >= 0 | -1.146 ns on 5 of 30,605 endpoints, all from `scan_in[0..6]` through hold delay cells that the shift SDC's out_clk reference called for; open. +3.029 ns at tt | b1d4b06 R6 |
 | Output clock, setup at ss | 16.0 ns, WNS >= 0 | met in sign-off | b1d4b06 R6 |
 | Hold at ff -40C 1.95 V (and at ss and tt) | >= 0 | met in func at every corner (+0.076 ns at ff); in shift met at ss and ff, -0.027 ns at tt on 2 endpoints from `scan_in[2]`; open | b1d4b06 R6 |
-| Engine rate (bytes per 1,000 offered cycles) | >= 1000 | 1000, resolution 1, measured from the ports | 9a2e650, bench run `workload` in the function checks; b1d4b06 R6 |
-| Two rectangles compressing at once | yes | yes, 19 overlapping pairs | 9a2e650, bench run `workload`; b1d4b06 R6 |
+| Engine rate (bytes per 1,000 offered cycles) | >= 1000 | 1000: the lowest rate of the 80 rectangles of the workload run's calibration pass, measured from the ports, 65 of them literal-only and 15 with matches, among them quiet-then-literal copy and gradient rectangles whose compressed data end just under the pixel count (962 on the RTL before 1df27a9) | c2fb509, bench run `workload` in the function checks |
+| Two rectangles compressing at once | yes | yes, 20 overlapping pairs | c2fb509, bench run `workload` |
 | Core clock skew at ss | port registers within 500 ps of the mean | 0.315 ns over 50 port registers, mean insertion 7.605 ns (1.052 ns over all 14,922 registers, the palette's being late) | b1d4b06 R6 |
 | Output clock skew at ss | port registers within 500 ps of the mean | 0.053 ns over 152 port registers, mean insertion 3.036 ns | b1d4b06 R6 |
 | Global route | no overflow | 0 | d20f1c6 G15; b1d4b06 R6 |
@@ -51,21 +48,20 @@ reproduced; R3 is the earlier dirty pass of baf2601.
 | Placed cells | about 38,000 (statement of work); about 95,000, within 10%, in the corrected plan and the specification's limits | 98,575 as placed (the targets check of e63c73d on R6's databases); 106,784 on the final database by sign-off's count, 4,323 of them antenna diodes. R6's own targets check, which then counted the final database, failed | e63c73d on b1d4b06 R6 |
 | Scan chains | 8 | 8, each shifting 256 bits through on the final netlist | b1d4b06 R6 |
 | Four-state outputs after reset | none unknown | none, on the final netlist | b1d4b06 R6, `scripts/xcheck.py` |
-| Line and branch coverage | 90% | 99.6% of lines, 99.2% of branches | b1d4b06 R6 |
+| Line and branch coverage | 90% | 99.62% of lines, 99.25% of branches | c2fb509, function checks |
 | Static IR drop | within 3% per rail | 0.063% on vccd1, 0.055% on vssd1 at 99.86 mW; estimates on the SRAMs' stated power | b1d4b06 R6 |
 | Correlation, estimated against extracted delay | 10% on 95% of nets over 100 um | 10.4% of 17,329 nets at global route with the platform's table, 12.0% with the fit on R5; open | 0244076 R5, reproduced by R6 |
 | Correlation, global-route against sign-off slack | 0.4 ns on the 1,000 worst endpoints | 738 of 1,000 (median +0.151 ns optimistic); 504 on R5, 213 on R3's dirty route; open | b1d4b06 R6 |
 
 ## Release
 
-No release has been made, and 1.0 is not released. R6 is the first `make -j 3 signoff` from an
-empty build folder on a clean checkout, and its misses on setup and hold at the scan inputs have
-a fix at their cause (835bfbb) that no run has yet taken to sign-off, so closure has not ended.
-The slew misses have their changes in the ECO stage (1ac03c5, 0dffa92), also not yet routed. The
-release is to come from a clean checkout's `make -j 3 signoff` on the commit that carries them,
-followed by `signoff run signoff/caledonia_enc.toml --release`; until then a user can rely on
-the figures of R6 in the table above, on the hand-off views that `make views` builds (their
-check passed all 43 items on R6), and on the integration notes in `doc/integration.rst`.
+No release has been made, and 1.0 is not released. The RTL of aa1092e to c2fb509 has not yet
+been laid out to a detailed route, so neither the repairs of the earlier misses (835bfbb,
+0dffa92) nor the new RTL has reached sign-off. The release is to come from a clean checkout's
+`make -j 3 signoff` on a commit whose global route ends without overflow, followed by
+`signoff run signoff/caledonia_enc.toml --release`. Until then a user can rely on the interface
+specification and the integration notes for the present RTL, and on R6's figures in the table
+above only for the RTL before aa1092e.
 
 ## Layout of the repository
 
@@ -97,7 +93,8 @@ It runs the model's tests, `signoff run signoff/caledonia_enc.toml --only lock,d
 the flow through placement (with the scan chains), `signoff run --early` on the placed database
 and the floorplan and scan check. `make place` runs the flow alone, and `make cts groute droute eco
 finish gds views` goes on to the clock tree, routing, the ECO stage (output port buffers and repair on
-sign-off's extraction of the route, then every net routed again from the guides), GDS and the hand-off views. Every stage
+sign-off's extraction of the route, then, in a session of its own, every net routed again from the
+guides), GDS and the hand-off views. Every stage
 reruns when the content of its inputs changes.
 
 `make -j 3 signoff` builds to GDS and the views, then runs the whole sign-off in every mode
@@ -108,8 +105,9 @@ budgets at each corner and mode, and the GDS compared with the file that sign-of
 `scripts/targets.tcl` for the targets that signoff does not measure
 (utilization, placed cells, insertion delay and skew), and the two correlation figures. The
 checks that need only the layout run beside the sign-off run. Each writes a verdict to
-`build/caledonia_enc/own/`, the verdicts are gathered in `verdicts.txt`, and the target fails
-if any fails. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make trial-groute` routes
+`build/caledonia_enc/own/`, the verdicts are gathered in `verdicts.txt`, and the target passes
+only when every check passes. The sign-off check is recorded as passed only on SIGNOFF PASS,
+and as OPEN on SIGNOFF OPEN. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make trial-groute` routes
 the placed database globally, to judge a placement change in about ten minutes. `make rc-fit`
 refits `flow/rc_table.tcl` to OpenRCX extraction of the routed block.
 
