@@ -55,7 +55,11 @@ marks that it has seen the request (``read_armed``). On that answer the core cle
 write pointer (``write_cleared``) and drops the request, and the read side lets go once it sees
 the request gone. ``read_armed`` falls at the next ``out_clk`` edge, whatever the request.
 The data path is held from a reset until the core has seen the read side let go with no reset
-pending, and the FIFO takes no word until then.
+pending, and the FIFO takes no word until then. ``pix_ready`` falls through its register's reset
+pin, one register and the data path's reset tree after a ``core_clk`` edge. The timer checks the
+tree's recovery and removal at every register but does not time a reset pin through to the
+port, so that path is held to the port budget by its structure alone (the tree reached the
+registers about 2 ns after the edge in C10), and it is not in the reported slack.
 
 A core reset resets only the data path and the pending request, not the handshake's own state
 (``flush_request``, ``write_cleared``). A handshake cut by a core reset would leave the output
