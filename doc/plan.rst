@@ -58,8 +58,11 @@ The data path is held from a reset until the core has seen the read side let go 
 pending, and the FIFO takes no word until then. ``pix_ready`` falls through its register's reset
 pin, one register and the data path's reset tree after a ``core_clk`` edge. The timer checks the
 tree's recovery and removal at every register but does not time a reset pin through to the
-port, so that path is held to the port budget by its structure alone (the tree reached the
-registers about 2 ns after the edge in C10), and it is not in the reported slack.
+port, so that path is held to the port budget by its structure alone, and it is not in the
+reported slack. In C10 (the first form of the handshake) the reset reached ``pix_ready``'s
+register 4.18 ns after its launching register's clock at ss, against the 8.03 ns that the
+port's 5.3 ns output budget leaves, before that register's reset-to-output delay and the output
+buffer.
 
 A core reset resets only the data path and the pending request, not the handshake's own state
 (``flush_request``, ``write_cleared``). A handshake cut by a core reset would leave the output
