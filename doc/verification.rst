@@ -199,6 +199,9 @@ Known weaknesses
   parser's synchronizer of the data-path reset. Capture is not a signed-off mode, and the
   interface specification (section Resets) requires such a pulse to span a rising edge of
   ``core_clk``.
+- The pairs of core resets in ``reset_core`` step the second reset by 4.1 ns over 242 ns at the
+  nominal clocks. Pairs that include an output reset, overlapping resets of both domains and a
+  slowed ``out_clk`` are not simulated; the handshake's review covered them in its own model.
 - The reset handshake's synchronizers resolve in zero-delay simulation without metastability,
   so the order in which its request and answer bits are seen across the clocks (second review,
   case 5) is exercised only at the phases that the bench's resets happen to meet. The outcome
