@@ -201,7 +201,8 @@ Known weaknesses
   ``core_clk``.
 - The pairs of core resets in ``reset_core`` step the second reset by 4.1 ns over 242 ns at the
   nominal clocks. Pairs that include an output reset, overlapping resets of both domains and a
-  slowed ``out_clk`` are not simulated; the handshake's review covered them in its own model.
+  slowed ``out_clk`` are not simulated. The review of the handshake covered them in its own
+  model of the first form, not of the final one.
 - The reset handshake's synchronizers resolve in zero-delay simulation without metastability,
   so the order in which its request and answer bits are seen across the clocks (second review,
   case 5) is exercised only at the phases that the bench's resets happen to meet. The outcome
