@@ -75,9 +75,10 @@ First review
    * - 9
      - A displaced color stalls every lookup (1.5 cycles a pixel in a checkerboard)
      - medium
-     - Accepted at one stall cycle for each further entry read. Each lookup reads its hash
-       entry and the next one through the two ports, so a color displaced by one entry costs
-       none
+     - Accepted at one stall cycle for each further entry read. A lookup compares its entry as
+       the read data arrives, and a pixel that finds another color reads the next entry through
+       port 1 in the following cycle while the pixels behind it wait, so each pixel of a color
+       displaced by one entry costs one stall cycle
      - ``workload`` (case ``probes``: a checkerboard of two colors of one hash and four colors
        of one hash, each held to its stall bound)
    * - 10

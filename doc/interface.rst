@@ -279,10 +279,9 @@ Throughput
 
 The input takes one word a cycle, except while a hash probe runs, while no buffer is free and
 around resets. A pixel whose lookup reads further hash-table entries stalls the input for at
-most one cycle for each of them, or two when one of the three pixels before it has a color new
-to the rectangle, and these cycles show at ``pix_ready`` up to six words after that pixel. Each
-deflate engine takes one filtered byte in every cycle in which its feeder offers one, on any
-data. Two rectangles, one in each rectangle buffer, are compressed at once. The output side can
+most one cycle for each of them, and these cycles show at ``pix_ready`` up to five words after
+that pixel. Each deflate engine takes one filtered byte in every cycle in which its feeder
+offers one, on any data. Two rectangles, one in each rectangle buffer, are compressed at once. The output side can
 send eight bytes in every ``out_clk`` cycle.
 
 While no buffer is free, the input takes a rectangle's header and the next two words, then

@@ -196,11 +196,10 @@ sky130_sram_1kbyte_1rw1r_32x256_8      1      479.8 x 397.5     color hash table
 sky130_sram_2kbyte_1rw1r_32x512_8      4      683.1 x 416.5     deflate windows
 =====================================  =====  ================  ================================
 
-Port 0 of each macro is used for writes, with byte masks, and port 1 for reads. The hash table's
-port 0 also reads in every cycle in which it does not write. Both ports register their inputs at
-the rising edge, and the read data appears after the falling edge. The kit gives typical Liberty
-only, so every SRAM timing and power figure in this project is an estimate, taken with a 10%
-derate.
+Port 0 of each macro is used for writes only, with byte masks, and port 1 for reads. Both ports
+register their inputs at the rising edge, and the read data appears after the falling edge. The
+kit gives typical Liberty only, so every SRAM timing and power figure in this project is an
+estimate, taken with a 10% derate.
 
 The kit's LEFs carry no antenna values, so the tech stage adds them to its run-time copies, pin
 by pin, from the kit's own data for each macro. An input's ANTENNAGATEAREA is the gate area (W x
@@ -232,21 +231,25 @@ Color counter
 ~~~~~~~~~~~~~
 
 Each pixel's color is hashed to an entry of the 256-entry table, whose word holds the color and its
-palette index. Entry valid bits are 256 flops, cleared when a new rectangle reaches the insert
-stage. A lookup reads the color's entry through port 1 and the next entry through port 0, so a color
-displaced by one entry costs no cycle. A pixel that finds other colors in both reads the next two
-entries at once, up to four in all, and stalls the lookup pipeline for two cycles. An insert takes
-port 0 for a cycle, and a pixel whose next entry was not read then and holds an older color reads it
-in a pass of its own. The retry is decided late in the compare, so it only switches the SRAM's
-address pins between addresses made from registers. The stall is known too late for ``pix_ready``,
-which must settle 5.3 ns before the edge, so ``pix_ready`` comes from a flop and two words of skid
-buffer sit ahead of the lookup. A color being inserted is forwarded to later pixels of the same
-rectangle only, because the SRAM write lands after the next read, and every pixel carries a
-rectangle tag for that. The pixel is written to its buffer with its palette index in bits [29:24],
-after the lookup's latency. The two palette banks of 64 colors, one for each buffer, are in flops
-behind clock gates, so the formatter can send one rectangle's palette while the next rectangle is
-counted. The banks and their read multiplexer form their own module, ``color_palette``, which
-synthesis keeps whole so that placement can find its cells.
+palette index. Entry valid bits are 256 flops, cleared when the first pixel of a new rectangle
+reaches the resolve stage, which follows the compare and decides the inserts. A lookup reads the
+color's entry through port 1 and compares it in the next cycle, straight from the SRAM's output
+after the falling edge. A pixel that finds another color there stays in the compare stage and reads
+the next entry in the following cycle, up to four entries in all, so each further entry costs one
+stall cycle. In a checkerboard of two colors of one hash, for example, every pixel of the displaced
+color reads two entries, and the rectangle takes 1.5 cycles a pixel. The retry is decided late in
+the cycle, so it only switches port 1's address between the compared pixel's next entry and the
+read stage's own address, both made from registers. The pixel in the read stage keeps its place and
+reads once the retry is over, and no pixel behind has read data in flight, so nothing is replayed.
+The stall is known too late for ``pix_ready``, which must settle 5.3 ns before the edge, so
+``pix_ready`` comes from a flop, a pixel accepted in the cycle of a retry waits in a one-pixel skid
+slot, and two words of skid buffer sit ahead of the lookup. A color being inserted is forwarded to
+later pixels of the same rectangle only, because the SRAM write lands after the next read, and
+every pixel carries a rectangle tag for that. The pixel is written to its buffer with its palette
+index in bits [29:24], after the lookup's latency. The two palette banks of 64 colors, one for each
+buffer, are in flops behind clock gates, so the formatter can send one rectangle's palette while
+the next rectangle is counted. The banks and their read multiplexer form their own module,
+``color_palette``, which synthesis keeps whole so that placement can find its cells.
 
 Deflate engine
 ~~~~~~~~~~~~~~

@@ -58,10 +58,10 @@ printed beside it (``engine_rate_fit_milli``), with the half-width of its 95% in
 Mutants
 -------
 
-The mutants check, run on this revision, catches 26 of 30 drawn mutants and 19 of 20 in control
+The mutants check, run on this revision, catches 26 of 30 drawn mutants and 20 of 20 in control
 logic. The mutant at ``deflate_engine.sv`` line 469 (bit 2 of ``group_length`` inverted) was
 proved equivalent in this draw, as in the run on the RTL of d10c7c1, and survived unproved in
-the run on the RTL of 7e83abc. Five survivors are known, and none can be reached by legal input:
+the run on the RTL of 7e83abc. Four survivors are known, and none can be reached by legal input:
 
 - ``writeback_queue.sv`` line 91, engine 3: the wrong write matters only with about 74 bytes or
   more waiting in the queue, while the worst legal case found (random gradient rectangles of
@@ -74,8 +74,6 @@ the run on the RTL of 7e83abc. Five survivors are known, and none can be reached
   read word 8, so the early write finds that pixel already read.
 - ``match_select.sv`` line 23, engine 2, bit 7: stream 2 only ever carries palette indices,
   which are below 64.
-- ``color_counter.sv`` line 372 (``replay_count`` never reset): the count runs down while the
-  reset lasts, and every reset spans at least two clock edges.
 - ``color_palette.sv`` line 37, group 3 of either bank (the group's index compare stuck at 1):
   that group's clock gate then opens on every insert into the bank, and an insert of index i also
   loads entry 48 + (i mod 16). Indices are given in order of first appearance, so each such
@@ -93,8 +91,8 @@ however many instances it has.
 =========  ======  =======  ==============
 Measure    Target  Reached  Points
 =========  ======  =======  ==============
-Lines      90%     99.62%   1,562 of 1,568
-Branches   90%     99.25%   660 of 665
+Lines      90%     99.61%   1,517 of 1,523
+Branches   90%     99.23%   644 of 649
 =========  ======  =======  ==============
 
 The points not reached are the default arms of the input parser's two state machines, which no
