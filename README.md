@@ -10,26 +10,26 @@ macros, built with our own Yosys and OpenROAD flow.
 ![Routed layout of run R6](runs/routed_r6.png)
 
 The block is not signed off, and no release has been made. The RTL was revised after the last
-runs that reached sign-off (R6) or a detailed route (R7), in commits aa1092e to c2fb509. A reset
+runs that reached sign-off (R6) or a detailed route (R7), in commits aa1092e to c55af07. A reset
 of one domain now reaches the other only through a synchronized handshake, so `pix_ready` and
-the output stage change only at their own clock's edges. Each hash lookup reads its table entry
-and the next one through the two ports, so a color displaced by one entry no longer stalls the
-input. Full-color compressed data leaves lane 3 of the rectangle buffer once the feeder has
-passed the word, so no write-back backlog outlasts a rectangle's data. The bench, coverage and
-mutant checks pass on this RTL. The first layout run of the revision, R8 (`make -j 3 signoff`
-on a clean checkout of d50c036 with an empty build folder, before the handshake's final form in
-c2fb509), placed and built the clock tree with setup slack of +1.410 ns at ss, and its global
-route ended with an overflow of 2,203, so the stage failed and the run stopped there
-(`runs/README.rst`, section RTL revision). The layout figures
-below are therefore R6's, on the earlier RTL. R6 ended in SIGNOFF FAIL with 26 checks passed:
-setup missed at the scan inputs and slew on about 196 drivers, for causes that have fixes in
-the flow since (835bfbb, 0dffa92), and both correlation figures miss. `signoff/pending` holds
-the open items.
+the output stage change only at their own clock's edges. A pixel whose hash lookup meets another
+color re-reads the next table entry at once, so each further entry costs one stall cycle.
+Full-color compressed data leaves lane 3 of the rectangle buffer once the feeder has passed the
+word, so no write-back backlog outlasts a rectangle's data. The bench, coverage and mutant
+checks pass on this RTL. R8, the first layout run of the revision (d50c036), failed its global
+route with an overflow of 2,203, which trial routes traced to an intermediate form of the
+lookup that read the table through both ports (`runs/README.rst`, section RTL revision). That
+form is gone, and R9, `make -j 3 signoff` on a clean checkout of c55af07 with an empty build
+folder, is the layout run of the present RTL; it had not reached the detailed route when this
+was written. The layout figures below are therefore R6's, on the earlier RTL. R6 ended in
+SIGNOFF FAIL with 26 checks passed: setup missed at the scan inputs and slew on about 196
+drivers, for causes that have fixes in the flow since (835bfbb, 0dffa92), and both correlation
+figures miss. `signoff/pending` holds the open items.
 
 ## Targets
 
 Figures name their commit and run (`runs/README.rst`). The function figures come from the RTL of
-c2fb509. The layout figures come from R6, the clean checkout's `make -j 3 signoff` on the RTL
+c55af07. The layout figures come from R6, the clean checkout's `make -j 3 signoff` on the RTL
 before aa1092e; G15 is the global route of the tree C9 (609e059), which R6 reproduced; R3 is the
 earlier dirty pass of baf2601.
 
@@ -38,8 +38,8 @@ earlier dirty pass of baf2601.
 | Core clock, setup at ss 100C 1.60 V | 13.333 ns, WNS >= 0 | -1.146 ns on 5 of 30,605 endpoints, all from `scan_in[0..6]` through hold delay cells that the shift SDC's out_clk reference called for; open. +3.029 ns at tt | b1d4b06 R6 |
 | Output clock, setup at ss | 16.0 ns, WNS >= 0 | met in sign-off | b1d4b06 R6 |
 | Hold at ff -40C 1.95 V (and at ss and tt) | >= 0 | met in func at every corner (+0.076 ns at ff); in shift met at ss and ff, -0.027 ns at tt on 2 endpoints from `scan_in[2]`; open | b1d4b06 R6 |
-| Engine rate (bytes per 1,000 offered cycles) | >= 1000 | 1000: the lowest rate of the 80 rectangles of the workload run's calibration pass, measured from the ports, 65 of them literal-only and 15 with matches, among them quiet-then-literal copy and gradient rectangles whose compressed data end just under the pixel count (962 on the RTL before 1df27a9) | c2fb509, bench run `workload` in the function checks |
-| Two rectangles compressing at once | yes | yes, 20 overlapping pairs | c2fb509, bench run `workload` |
+| Engine rate (bytes per 1,000 offered cycles) | >= 1000 | 1000: the lowest rate of the 80 rectangles of the workload run's calibration pass, measured from the ports, 65 of them literal-only and 15 with matches, among them quiet-then-literal copy and gradient rectangles whose compressed data end just under the pixel count (962 on the RTL before 1df27a9) | c55af07, bench run `workload` in the function checks |
+| Two rectangles compressing at once | yes | yes, 19 overlapping pairs | c55af07, bench run `workload` |
 | Core clock skew at ss | port registers within 500 ps of the mean | 0.315 ns over 50 port registers, mean insertion 7.605 ns (1.052 ns over all 14,922 registers, the palette's being late) | b1d4b06 R6 |
 | Output clock skew at ss | port registers within 500 ps of the mean | 0.053 ns over 152 port registers, mean insertion 3.036 ns | b1d4b06 R6 |
 | Global route | no overflow | 0 | d20f1c6 G15; b1d4b06 R6 |
@@ -48,14 +48,14 @@ earlier dirty pass of baf2601.
 | Placed cells | about 38,000 (statement of work); about 95,000, within 10%, in the corrected plan and the specification's limits | 98,575 as placed (the targets check of e63c73d on R6's databases); 106,784 on the final database by sign-off's count, 4,323 of them antenna diodes. R6's own targets check, which then counted the final database, failed | e63c73d on b1d4b06 R6 |
 | Scan chains | 8 | 8, each shifting 256 bits through on the final netlist | b1d4b06 R6 |
 | Four-state outputs after reset | none unknown | none, on the final netlist | b1d4b06 R6, `scripts/xcheck.py` |
-| Line and branch coverage | 90% | 99.62% of lines, 99.25% of branches | c2fb509, function checks |
+| Line and branch coverage | 90% | 99.61% of lines, 99.23% of branches | c55af07, function checks |
 | Static IR drop | within 3% per rail | 0.063% on vccd1, 0.055% on vssd1 at 99.86 mW; estimates on the SRAMs' stated power | b1d4b06 R6 |
 | Correlation, estimated against extracted delay | 10% on 95% of nets over 100 um | 10.4% of 17,329 nets at global route with the platform's table, 12.0% with the fit on R5; open | 0244076 R5, reproduced by R6 |
 | Correlation, global-route against sign-off slack | 0.4 ns on the 1,000 worst endpoints | 738 of 1,000 (median +0.151 ns optimistic); 504 on R5, 213 on R3's dirty route; open | b1d4b06 R6 |
 
 ## Release
 
-No release has been made, and 1.0 is not released. The RTL of aa1092e to c2fb509 has not yet
+No release has been made, and 1.0 is not released. The RTL of aa1092e to c55af07 has not yet
 been laid out to a detailed route, so neither the repairs of the earlier misses (835bfbb,
 0dffa92) nor the new RTL has reached sign-off. The release is to come from a clean checkout's
 `make -j 3 signoff` on a commit whose global route ends without overflow, followed by
