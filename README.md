@@ -19,9 +19,12 @@ word, so no write-back backlog outlasts a rectangle's data. The bench, coverage 
 checks pass on this RTL. R8, the first layout run of the revision (d50c036), failed its global
 route with an overflow of 2,203, which trial routes traced to an intermediate form of the
 lookup that read the table through both ports (`runs/README.rst`, section RTL revision). That
-form is gone, and R9, `make -j 3 signoff` on a clean checkout of c55af07 with an empty build
-folder, is the layout run of the present RTL; it had not reached the detailed route when this
-was written. The layout figures below are therefore R6's, on the earlier RTL. R6 ended in
+form is gone. R9, `make -j 3 signoff` on a clean checkout of c55af07 with an empty build folder,
+is the layout run of the present RTL: it met setup at placement (+0.410 ns at ss) and after the
+clock tree (+0.547 ns), and its global route ended with an overflow of 648, at window 1's east
+end beside the output stage and in the north strip above the hash table, so it failed too. The
+revised RTL has not been routed, and its routability is the next work. The layout figures
+below are therefore R6's, on the earlier RTL. R6 ended in
 SIGNOFF FAIL with 26 checks passed: setup missed at the scan inputs and slew on about 196
 drivers, for causes that have fixes in the flow since (835bfbb, 0dffa92), and both correlation
 figures miss. `signoff/pending` holds the open items.
@@ -56,8 +59,8 @@ earlier dirty pass of baf2601.
 ## Release
 
 No release has been made, and 1.0 is not released. The RTL of aa1092e to c55af07 has not yet
-been laid out to a detailed route, so neither the repairs of the earlier misses (835bfbb,
-0dffa92) nor the new RTL has reached sign-off. The release is to come from a clean checkout's
+been laid out past the global route (R8 and R9 failed there on overflow), so neither the
+repairs of the earlier misses (835bfbb, 0dffa92) nor the new RTL has reached sign-off. The release is to come from a clean checkout's
 `make -j 3 signoff` on a commit whose global route ends without overflow, followed by
 `signoff run signoff/caledonia_enc.toml --release`. Until then a user can rely on the interface
 specification and the integration notes for the present RTL, and on R6's figures in the table
