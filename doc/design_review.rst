@@ -282,3 +282,53 @@ in which a bit changing near an edge could resolve either way. The RTL was not r
      - low
      - Counted from the end of the later reset
      - every run's check of ``pix_ready`` after a reset
+
+The final form (c2fb509) was reviewed again in the same way, against the same documents and the
+handshake's RTL, with an event-level model that swept both clock periods as well as phases. Its
+findings are open: no fix has been made or simulated yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - With ``core_clk`` running no faster than ``out_clk`` (40 MHz against 62.5 MHz in the
+       case worked), an output reset that lands while the output side answers 11 lets the core
+       act on the 11 it sampled before the reset; the output side then answers a request that
+       has already dropped, the core takes stale answers, ``write_cleared`` rises while the
+       read side runs, and ``pix_ready`` rises and falls again with no reset, so a word is lost
+     - high
+     - open: either require ``core_clk`` to run faster than ``out_clk`` from a reset until
+       ``pix_ready`` rises, or give the answer a third state so that it names the request it
+       answers
+     - not tested; the bench runs the nominal clocks only
+   * - 2
+     - At the nominal clocks, an output reset pulse of 0.3 ns just after the read side lets go
+       is seen by the core only after it has released the data path, so ``pix_ready`` rises
+       after both resets have ended, takes a header, and falls again; that rectangle is lost
+       (1,333 of 81,920 cases in the model)
+     - medium
+     - open: the core sees an output reset two to three of its cycles after the assertion, so
+       the interface specification's rule for the first rectangle after a reset needs a
+       matching exception, or the data path's release must wait that long
+     - not tested
+   * - 3
+     - A second core reset just after the read side lets go reaches the read side 89.75 ns
+       after its assertion, against the specification's one ``core_clk`` and four ``out_clk``
+       cycles (77.33 ns); not visible at the ports, since the FIFO is empty and the data path
+       held
+     - low
+     - open: the bound must allow for a handshake under way
+     - not tested
+   * - 4
+     - Every handshake of a core reset resets the read pointer while the core's synchronizer of
+       it runs; harmless, since the data path is held and the write side's synchronizer is
+       cleared before any write, but the plan states the exception for output resets only
+     - low
+     - open: state it in the plan
+     - not tested

@@ -197,6 +197,10 @@ Known weaknesses
   parser's synchronizer of the data-path reset. Capture is not a signed-off mode, and the
   interface specification (section Resets) requires such a pulse to span a rising edge of
   ``core_clk``.
+- The second review of the reset handshake (design review, section Reset handshake) found four
+  faults in its final form that are open: a word lost after an output reset when ``core_clk``
+  runs no faster than ``out_clk``, a rectangle lost at the nominal clocks when a very short
+  output reset lands just after the read side lets go, and two low ones. None has a test yet.
 - The pairs of core resets in ``reset_core`` step the second reset by 4.1 ns over 242 ns at the
   nominal clocks. Pairs that include an output reset, overlapping resets of both domains and a
   slowed ``out_clk`` are not simulated. The review of the handshake covered them in its own

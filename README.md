@@ -23,7 +23,10 @@ form is gone. R9, `make -j 3 signoff` on a clean checkout of c55af07 with an emp
 is the layout run of the present RTL: it met setup at placement (+0.410 ns at ss) and after the
 clock tree (+0.547 ns), and its global route ended with an overflow of 648, at window 1's east
 end beside the output stage and in the north strip above the hash table, so it failed too. The
-revised RTL has not been routed, and its routability is the next work. The layout figures
+revised RTL has not been routed, and its routability is the next work. A second review of the
+reset handshake's final form found four faults that are still open (`doc/design_review.rst`),
+among them a rectangle lost at the nominal clocks when a very short output reset lands just
+after the handshake's read side lets go. The layout figures
 below are therefore R6's, on the earlier RTL. R6 ended in
 SIGNOFF FAIL with 26 checks passed: setup missed at the scan inputs and slew on about 196
 drivers, for causes that have fixes in the flow since (835bfbb, 0dffa92), and both correlation
