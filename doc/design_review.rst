@@ -284,8 +284,9 @@ in which a bit changing near an edge could resolve either way. The RTL was not r
      - every run's check of ``pix_ready`` after a reset
 
 The final form (c2fb509) was reviewed again in the same way, against the same documents and the
-handshake's RTL, with an event-level model that swept both clock periods as well as phases. Its
-findings are open: no fix has been made or simulated yet.
+handshake's RTL, with an event-level model that swept both clock periods as well as phases.
+Case 2 is answered by a stated limit in the interface specification. The other findings are
+open: no fix has been made or simulated yet.
 
 .. list-table::
    :header-rows: 1
@@ -313,9 +314,11 @@ findings are open: no fix has been made or simulated yet.
        after both resets have ended, takes a header, and falls again; that rectangle is lost
        (1,333 of 81,920 cases in the model)
      - medium
-     - open: the core sees an output reset two to three of its cycles after the assertion, so
-       the interface specification's rule for the first rectangle after a reset needs a
-       matching exception, or the data path's release must wait that long
+     - The data path still sees an output reset within four ``core_clk`` cycles of its
+       assertion, and the frame reader can know of the second assertion, so the interface
+       specification (section Resets) now says that the first rectangle after ``pix_ready``
+       rises is encoded normally unless ``out_rst_n`` has been asserted again before its
+       header is accepted; the integration notes say the same
      - not tested
    * - 3
      - A second core reset just after the read side lets go reaches the read side 89.75 ns

@@ -409,7 +409,8 @@ Port               During and after a reset
 =================  ==================================================================================
 
 The first rectangle whose header is accepted after ``pix_ready`` has risen is encoded normally,
-with a zlib header on its stream.
+with a zlib header on its stream, unless ``out_rst_n`` has been asserted again before its header
+is accepted.
 
 Abort marker
 ~~~~~~~~~~~~

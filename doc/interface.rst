@@ -279,8 +279,8 @@ Throughput
 
 The input takes one word a cycle, except while a hash probe runs, while no buffer is free and
 around resets. A pixel whose lookup reads further hash-table entries stalls the input for at
-most one cycle for each of them, and these cycles show at ``pix_ready`` up to five words after
-that pixel. Each deflate engine takes one filtered byte in every cycle in which its feeder
+most one cycle for each of them, and these cycles show at ``pix_ready`` up to five pixels after
+that pixel (headers, register writes and dropped words in between do not count). Each deflate engine takes one filtered byte in every cycle in which its feeder
 offers one, on any data. Two rectangles, one in each rectangle buffer, are compressed at once. The output side can
 send eight bytes in every ``out_clk`` cycle.
 
@@ -332,7 +332,8 @@ The data path leaves reset once both sides of the output FIFO have been cleared.
 later of the two resets ends, ``pix_ready`` rises within fourteen ``out_clk`` cycles and eighteen
 ``core_clk`` cycles, counted together, and after a core reset the first word accepted is read as
 a header. The first rectangle whose header
-is accepted after ``pix_ready`` has risen is encoded normally, with a zlib header on its stream.
+is accepted after ``pix_ready`` has risen is encoded normally, with a zlib header on its stream,
+unless ``out_rst_n`` has been asserted again before its header is accepted.
 
 In test mode (``test_mode`` high) the reset synchronizers are bypassed, so that scan controls
 the registers' resets. Each reset pin then acts on its registers directly, in both domains, and

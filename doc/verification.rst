@@ -198,9 +198,10 @@ Known weaknesses
   interface specification (section Resets) requires such a pulse to span a rising edge of
   ``core_clk``.
 - The second review of the reset handshake (design review, section Reset handshake) found four
-  faults in its final form that are open: a word lost after an output reset when ``core_clk``
-  runs no faster than ``out_clk``, a rectangle lost at the nominal clocks when a very short
-  output reset lands just after the read side lets go, and two low ones. None has a test yet.
+  faults in its final form. Three are open: a word lost after an output reset when ``core_clk``
+  runs no faster than ``out_clk``, and two low ones. The fourth, a rectangle lost at the
+  nominal clocks when a very short output reset lands just after the read side lets go, is
+  now a stated limit of the interface specification. None of the four has a test.
 - The pairs of core resets in ``reset_core`` step the second reset by 4.1 ns over 242 ns at the
   nominal clocks. Pairs that include an output reset, overlapping resets of both domains and a
   slowed ``out_clk`` are not simulated. The review of the handshake covered them in its own

@@ -24,9 +24,11 @@ is the layout run of the present RTL: it met setup at placement (+0.410 ns at ss
 clock tree (+0.547 ns), and its global route ended with an overflow of 648, at window 1's east
 end beside the output stage and in the north strip above the hash table, so it failed too. The
 revised RTL has not been routed, and its routability is the next work. A second review of the
-reset handshake's final form found four faults that are still open (`doc/design_review.rst`),
-among them a rectangle lost at the nominal clocks when a very short output reset lands just
-after the handshake's read side lets go. The layout figures
+reset handshake's final form found four faults (`doc/design_review.rst`). A rectangle lost at
+the nominal clocks when a very short output reset lands just after the handshake's read side
+lets go is now a stated limit of the interface specification; the other three, among them a
+word lost after an output reset when `core_clk` runs no faster than `out_clk`, are open. The
+layout figures
 below are therefore R6's, on the earlier RTL. R6 ended in
 SIGNOFF FAIL with 26 checks passed: setup missed at the scan inputs and slew on about 196
 drivers, for causes that have fixes in the flow since (835bfbb, 0dffa92), and both correlation
