@@ -63,9 +63,12 @@ CLOCK_TRUNK_SPACING = 1000
 CORE_CLOCK_TAPS = 8
 
 # global route
-# Routing resource held back on each layer, lower layers more, to leave detailed routing room
-# beside the pins and the met1 rails.
-ROUTE_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1 met5 0.1
+# Routing resource held back on met1 and met2, to leave detailed routing room beside the pins
+# and the met1 rails. Global routing rounds each cell's tracks down after the adjustment, so
+# 10% took one of ten met3 tracks, one of seven met4 tracks and one of two met5 tracks in every
+# cell. These layers carry no cell pins, and with them held back the revised RTL's global
+# route overflowed by 648 (run R9); with none held back the same tree routed without overflow.
+ROUTE_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0 met4 0 met5 0
 ROUTE_CONGESTION_ITERATIONS = 30
 ROUTE_OVERFLOW_LIMIT = 0
 # Setup slack that repair on the global route must leave, from the stage margins of the plan
