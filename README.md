@@ -23,9 +23,10 @@ routing resource back on met3 to met5, whose per-cell rounding had taken a whole
 every cell there, and R9's clock tree then routed without overflow (G18: setup +0.286 ns,
 hold -0.126 ns at ff before the ECO). R10 is `make -j 3 signoff` on a clean checkout of
 37972b6 whose build folder held R9's stages and G18's route, which 37972b6 builds unchanged.
-Its detailed route ended the first route without router violations after 12 passes; its
-antenna rounds, ECO and sign-off had not run to an end when this was written, so the revised
-RTL is not signed off yet (`runs/README.rst`, section Routability of the revised RTL).
+Its detailed route ended clean, with no router violations and no antenna nets after three
+antenna rounds; its ECO, finish, views and sign-off had not run to an end when this was
+written, so the revised RTL is not signed off yet (`runs/README.rst`, section Routability of
+the revised RTL).
 The layout figures below are therefore R6's, on the earlier RTL. R6 ended in SIGNOFF FAIL
 with 26 checks passed: setup missed at the scan inputs and slew on about 196 drivers, for
 causes that have fixes in the flow since (835bfbb, 0dffa92), and both correlation figures
@@ -52,7 +53,7 @@ earlier dirty pass of baf2601.
 | Core clock skew at ss | port registers within 500 ps of the mean | 0.315 ns over 50 port registers, mean insertion 7.605 ns (1.052 ns over all 14,922 registers, the palette's being late) | b1d4b06 R6 |
 | Output clock skew at ss | port registers within 500 ps of the mean | 0.053 ns over 152 port registers, mean insertion 3.036 ns | b1d4b06 R6 |
 | Global route | no overflow | 0; 0 on the revised RTL | d20f1c6 G15; b1d4b06 R6; 37972b6 G18 |
-| Detailed route | no violations | 0 router violations, 0 antenna nets; routing, DRC (KLayout, kit deck, density not checked) and LVS pass | b1d4b06 R6 |
+| Detailed route | no violations | 0 router violations, 0 antenna nets; routing, DRC (KLayout, kit deck, density not checked) and LVS pass. On the revised RTL, 0 router violations and 0 antenna nets at the flow's detailed route, before the ECO and sign-off | b1d4b06 R6; 37972b6 R10 |
 | Starting utilization | 46% | 46.2% on the frozen core of 4,721.90 x 1,180.48 um (die 4,743.66 x 1,202.24 um) | b1d4b06 R6 |
 | Placed cells | about 38,000 (statement of work); about 95,000, within 10%, in the corrected plan and the specification's limits | 98,575 as placed (the targets check of e63c73d on R6's databases); 106,784 on the final database by sign-off's count, 4,323 of them antenna diodes. R6's own targets check, which then counted the final database, failed | e63c73d on b1d4b06 R6 |
 | Scan chains | 8 | 8, each shifting 256 bits through on the final netlist | b1d4b06 R6 |
@@ -65,8 +66,7 @@ earlier dirty pass of baf2601.
 ## Release
 
 No release has been made, and 1.0 is not released. The RTL of aa1092e to c55af07 has been
-routed globally without overflow (G18) and detailed-routed once without router violations
-before its antenna rounds (R10), but neither the repairs of the earlier misses (835bfbb,
+routed globally without overflow (G18) and detailed-routed clean (R10), but neither the repairs of the earlier misses (835bfbb,
 0dffa92) nor the new RTL has reached sign-off. The release is to come from a clean checkout's
 `make -j 3 signoff` on a commit whose global route ends without overflow, followed by
 `signoff run signoff/caledonia_enc.toml --release`. Until then a user can rely on the interface
