@@ -15,6 +15,24 @@ open_design $::env(STAGE_DIR)/route.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# guides as routed
+# The route is redone from guides below, and a net that the ECO does not change keeps the guides
+# that it was routed on. On R10's route the incremental global route also moved 2,869 unchanged
+# nets (met4 guides fell from 18,321 to 10,864), and the full route from its guides began at
+# 213,017 violations, against 89,402 in R10's own detailed route.
+set routed_guides [dict create]
+foreach net [$block getNets] {
+    set lines {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend lines "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+    }
+    if {[llength $lines]} {
+        dict set routed_guides [$net getName] $lines
+    }
+}
+
 # Placement estimates go in first, for the nets that the repair creates or changes. Every net
 # of the route then takes its extracted parasitics from the SPEF. Without the estimates, new
 # nets were timed on wire-load models (EST-0027), and in run E3b repair_design left buf_1 fanout
@@ -334,11 +352,41 @@ if {$torn} {
     }
     puts "wires of $cleared nets taken out"
 }
-write_guides $::env(STAGE_DIR)/eco.guide
+write_guides $::env(STAGE_DIR)/eco_global.guide
+
+# Changed and new nets take the incremental global route's guides, and every other net those
+# of the route.
+set source [open $::env(STAGE_DIR)/eco_global.guide]
+set target [open $::env(STAGE_DIR)/eco.guide w]
+set kept 0
+set name ""
+set lines {}
+while {[gets $source line] >= 0} {
+    if {$line eq "("} {
+        set lines {}
+    } elseif {$line eq ")"} {
+        if {![dict exists $rerouted $name] && [dict exists $routed_guides $name]} {
+            set lines [dict get $routed_guides $name]
+            incr kept
+        }
+        puts $target "$name\n(\n[join $lines \n]\n)"
+    } elseif {[llength $line] == 1} {
+        set name $line
+    } else {
+        lappend lines $line
+    }
+}
+close $source
+close $target
+if {!$kept} {
+    utl::error FLW 20 "no net of eco_global.guide matched a net routed before the ECO"
+}
+puts "guides of $kept nets kept as routed"
 
 set summary [open $reports/eco.txt w]
 puts $summary "new or resized cells  [llength $changed]"
 puts $summary "decaps taken out      $removed"
 puts $summary "nets routed again     $torn"
+puts $summary "guides kept as routed $kept"
 close $summary
 save_design eco_guided
