@@ -18,7 +18,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # guides as routed
 # The route is redone from guides below, and a net that the ECO does not change keeps the guides
-# that it was routed on. On R10's route the incremental global route also moved 2,869 unchanged
+# that it was routed on. On R10's route the incremental global route also moved 4,556 unchanged
 # nets (met4 guides fell from 18,321 to 10,864), and the full route from its guides began at
 # 213,017 violations, against 89,402 in R10's own detailed route.
 set routed_guides [dict create]
