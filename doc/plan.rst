@@ -857,12 +857,17 @@ repaired next, and hold once more with the shift SDC for the ``scan_in`` paths. 
 is lifted for the repair, because the resizer counts antenna diodes as loads and sign-off does
 not. Decap cells beside
 each new or resized cell are taken out, and only those cells are legalized, with every other
-cell locked. The global route is updated for the changed nets, the database and guides are
+cell locked. The global route is updated for the changed nets, and only the changed and new
+nets take its guides. Every other net keeps the guides that it was routed on, because the
+incremental global route also moves unchanged nets (4,556 of them on R10's route, mostly off
+met3 to met5, which doubled the route's first-pass violations). The database and guides are
 written, and a new session routes every net again from the guides, with antenna repair, as the
 detailed-route stage does. In the repair session itself ``repair_antennas`` crashed after a
 clean route (R7). An incremental detailed route of the changed nets
-alone converged far more slowly on this block (runs E2 and E3), while the full route from the
-guides ended clean in about an hour (E3b).
+alone converged far more slowly on this block (runs E2, E3 and E6), while the full route from
+the guides ended clean in about an hour on the RTL before the revision (E3b). On the revised
+RTL the full route of R10's ECO had not ended after 2 hours 39 minutes (1,452 violations after
+11 passes).
 
 Figures outside sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -24,9 +24,13 @@ every cell there, and R9's clock tree then routed without overflow (G18: setup +
 hold -0.126 ns at ff before the ECO). R10 is `make -j 3 signoff` on a clean checkout of
 37972b6 whose build folder held R9's stages and G18's route, which 37972b6 builds unchanged.
 Its detailed route ended clean, with no router violations and no antenna nets after three
-antenna rounds; its ECO, finish, views and sign-off had not run to an end when this was
-written, so the revised RTL is not signed off yet (`runs/README.rst`, section Routability of
-the revised RTL).
+antenna rounds (`runs/README.rst`, section Routability of the revised RTL). Its ECO repaired the
+extracted route (setup -0.111 ns at ss and hold -0.100 ns at ff before the repair, 1,219 cells
+new or resized), but the route after it had not ended after 2 hours 39 minutes and 11 passes
+(1,452 violations left) and was stopped. From 6459a81 a net that the ECO does not change keeps
+the guides that it was routed on, which halved the route's first-pass violations. The ECO,
+finish, views and sign-off of the revised RTL have not run to an end, so it is not signed off
+(section ECO of R10's route).
 The layout figures below are therefore R6's, on the earlier RTL. R6 ended in SIGNOFF FAIL
 with 26 checks passed: setup missed at the scan inputs and slew on about 196 drivers, for
 causes that have fixes in the flow since (835bfbb, 0dffa92), and both correlation figures
