@@ -857,10 +857,12 @@ repaired next, and hold once more with the shift SDC for the ``scan_in`` paths. 
 is lifted for the repair, because the resizer counts antenna diodes as loads and sign-off does
 not. Decap cells beside
 each new or resized cell are taken out, and only those cells are legalized, with every other
-cell locked. The global route is updated for the changed nets, and only the changed and new
-nets take its guides. Every other net keeps the guides that it was routed on, because the
-incremental global route also moves unchanged nets (4,556 of them on R10's route, mostly off
-met3 to met5, which doubled the route's first-pass violations). The database and guides are
+cell locked. The global route is updated for the changed nets with congestion allowed, and
+only the changed and new nets take its guides. Every other net keeps the guides that it was
+routed on. Without congestion allowed, the incremental global route also moved unchanged nets
+(4,556 of them on R10's route, mostly off met3 to met5), and the full route's first pass had
+107,321 violations with the routed guides kept and 213,017 without, against 91,720 with
+congestion allowed (E8) and 89,402 in R10's own detailed route. The database and guides are
 written, and a new session routes every net again from the guides, with antenna repair, as the
 detailed-route stage does. In the repair session itself ``repair_antennas`` crashed after a
 clean route (R7). An incremental detailed route of the changed nets

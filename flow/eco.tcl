@@ -18,9 +18,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # guides as routed
 # The route is redone from guides below, and a net that the ECO does not change keeps the guides
-# that it was routed on. On R10's route the incremental global route also moved 4,556 unchanged
-# nets (met4 guides fell from 18,321 to 10,864), and the full route from its guides began at
-# 213,017 violations, against 89,402 in R10's own detailed route.
+# that it was routed on. Without congestion allowed, the incremental global route on R10's route
+# moved 4,556 unchanged nets (met4 guides fell from 18,321 to 10,864), and the full route from
+# its guides began at 213,017 violations (E5).
 set routed_guides [dict create]
 foreach net [$block getNets] {
     set lines {}
@@ -336,7 +336,12 @@ foreach inst [$block getInsts] {
 }
 set torn [dict size $rerouted]
 puts "[llength $changed] new or resized cells, $torn nets to route again"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+# Congestion is allowed, so that the router routes the changed nets and moves no other net.
+# Without it the router made room by moving 4,556 unchanged nets on R10's route, and the
+# changed nets' guides then counted on room that the unchanged nets' own guides still held. The
+# full route began at 107,321 violations in R10's ECO, against 91,720 with congestion allowed
+# (E8) and 89,402 in R10's own detailed route.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
 # The detailed route then starts again from the guides on every net, in a session of its own
 # (eco_route.tcl). In this session, after the incremental global route, repair_antennas crashed
