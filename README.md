@@ -27,10 +27,12 @@ Its detailed route ended clean, with no router violations and no antenna nets af
 antenna rounds (`runs/README.rst`, section Routability of the revised RTL). Its ECO repaired the
 extracted route (setup -0.111 ns at ss and hold -0.100 ns at ff before the repair, 1,219 cells
 new or resized), but the route after it had not ended after 2 hours 39 minutes and 11 passes
-(1,452 violations left) and was stopped. From 6459a81 a net that the ECO does not change keeps
-the guides that it was routed on, which halved the route's first-pass violations. The ECO,
-finish, views and sign-off of the revised RTL have not run to an end, so it is not signed off
-(section ECO of R10's route).
+(1,452 violations left) and was stopped. The ECO's incremental global route had planned the
+changed nets around unchanged nets that it moved. From a0c42dd it allows congestion and moves
+no other net, and every unchanged net keeps the guides that it was routed on (6459a81). The
+full route's first pass then came to 91,720 violations (E8), near the 89,402 of R10's own
+route, against 107,321 in R10's ECO. The ECO, finish, views and sign-off of the revised RTL have
+not run to an end, so it is not signed off (`runs/README.rst`, section ECO of R10's route).
 The layout figures below are therefore R6's, on the earlier RTL. R6 ended in SIGNOFF FAIL
 with 26 checks passed: setup missed at the scan inputs and slew on about 196 drivers, for
 causes that have fixes in the flow since (835bfbb, 0dffa92), and both correlation figures
