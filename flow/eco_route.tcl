@@ -8,6 +8,26 @@ set block [ord::get_db_block]
 set reports $::env(REPORT_DIR)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# diode names
+# The ECO took the diodes off the nets that it changed, and repair_antennas names a new diode
+# ANTENNA_<n> from the first free number on. A name that is already taken above that number
+# makes the diode's creation fail, and the repair then crashed (segmentation fault in
+# setDiodeLoc), so the diodes that stay are numbered again from 1 without a gap.
+set diodes {}
+foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
+        lappend diodes [list $number $inst]
+    }
+}
+set next 1
+foreach diode [lsort -integer -index 0 $diodes] {
+    set inst [lindex $diode 1]
+    if {[$inst getName] ne "ANTENNA_$next" && ![$inst rename ANTENNA_$next]} {
+        utl::error FLW 21 "diode [$inst getName] cannot be renamed ANTENNA_$next"
+    }
+    incr next
+}
+
 read_guides $::env(STAGE_DIR)/eco.guide
 if {![grt::have_routes]} {
     utl::error FLW 18 "eco_guided.odb and eco.guide hold no global route"
@@ -23,6 +43,7 @@ set route_args [list -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(RO
 set rounds 0
 if {![design_is_routed]} {
     detailed_route {*}$route_args
+    write_db $::env(STAGE_DIR)/eco_routed.odb
     set failed [catch {
         lassign [repair_route_antennas $route_args $reports/eco_antenna_left.rpt] rounds antenna_nets
     } message]
