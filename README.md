@@ -7,59 +7,50 @@ filtered data on four deflate engines with fixed Huffman codes, and sends each r
 packet on a 64-bit AXI4-Stream at 62.5 MHz. It is one flat sky130hd level with seven SRAM
 macros, built with our own Yosys and OpenROAD flow.
 
-![Routed layout of run R6](runs/routed_r6.png)
+![Routed layout of run R10 after its ECO](runs/routed_r10_final.png)
 
-The block is not signed off, and no release has been made. The RTL was revised after the last
-runs that reached sign-off (R6) or a detailed route (R7), in commits aa1092e to c55af07. A reset
-of one domain now reaches the other only through a synchronized handshake, so `pix_ready` and
-the output stage change only at their own clock's edges. A pixel whose hash lookup meets another
-color re-reads the next table entry at once, so each further entry costs one stall cycle.
-Full-color compressed data leaves lane 3 of the rectangle buffer once the feeder has passed the
-word, so no write-back backlog outlasts a rectangle's data. The bench, coverage and mutant
-checks pass on this RTL. R9, `make -j 3 signoff` on a clean checkout of c55af07 with an empty
-build folder, met setup at placement (+0.410 ns at ss) and after the clock tree (+0.547 ns),
-but its global route ended with an overflow of 648. From 37972b6 the global route holds no
-routing resource back on met3 to met5, whose per-cell rounding had taken a whole track from
-every cell there, and R9's clock tree then routed without overflow (G18: setup +0.286 ns,
-hold -0.126 ns at ff before the ECO). R10 is `make -j 3 signoff` on a clean checkout of
-37972b6 whose build folder held R9's stages and G18's route, which 37972b6 builds unchanged.
-Its detailed route ended clean, with no router violations and no antenna nets after three
-antenna rounds (`runs/README.rst`, section Routability of the revised RTL). Its ECO repaired the
-extracted route (setup -0.111 ns at ss and hold -0.100 ns at ff before the repair, 1,219 cells
-new or resized), but the route after it had not ended after 2 hours 39 minutes and 11 passes
-(1,452 violations left) and was stopped. The ECO's incremental global route had planned the
-changed nets around unchanged nets that it moved. From a0c42dd it allows congestion and moves
-no other net, and every unchanged net keeps the guides that it was routed on (6459a81). The
-full route's first pass then came to 91,720 violations (E8), near the 89,402 of R10's own
-route, against 107,321 in R10's ECO. The ECO, finish, views and sign-off of the revised RTL have
-not run to an end, so it is not signed off (`runs/README.rst`, section ECO of R10's route).
-The layout figures below are therefore R6's, on the earlier RTL. R6 ended in SIGNOFF FAIL
-with 26 checks passed: setup missed at the scan inputs and slew on about 196 drivers, for
-causes that have fixes in the flow since (835bfbb, 0dffa92), and both correlation figures
-miss. `signoff/pending` holds the open items. A second review of the reset handshake's final
-form found four faults (`doc/design_review.rst`). A rectangle lost at the nominal clocks when a
-very short output reset lands just after the handshake's read side lets go is now a stated
-limit of the interface specification; the other three, among them a word lost after an output
-reset when `core_clk` runs no faster than `out_clk`, are open.
+The block is not signed off, and no release has been made. The RTL was revised in commits
+aa1092e to c55af07. A reset of one domain reaches the other only through a synchronized
+handshake, so `pix_ready` and the output stage change only at their own clock's edges. A pixel
+whose hash lookup meets another color re-reads the next table entry at once, so each further
+entry costs one stall cycle. Full-color compressed data leaves lane 3 of the rectangle buffer
+once the feeder has passed the word, so no write-back backlog outlasts a rectangle's data. The
+bench, coverage and mutant checks pass on this RTL.
+
+R10 is the first run of the revised RTL through to sign-off: `make -j 3 signoff` on a clean
+checkout of 37972b6 up to its detailed route, then the ECO stage of 964c48c and the later
+stages in the same build folder (`runs/README.rst`, sections Routability of the revised RTL and
+ECO of R10's route). Its detailed route and its ECO route both ended with no router violation
+and no antenna net. Sign-off failed on setup at ss in `func` (-2.518 ns on 58 endpoints) and on
+slew and capacitance, all at nets whose ECO guides detour across the block: the ECO's
+incremental global route, which allows congestion from a0c42dd, sent some changed nets over the
+block's whole height. Hold was met in every mode and corner, and 23 other checks passed. The
+run was stopped before routing, DRC, LVS and the mutants reported. `signoff/pending` holds the
+open items. A second review of the reset handshake's final form found four faults
+(`doc/design_review.rst`). A rectangle lost at the nominal clocks when a very short output reset
+lands just after the handshake's read side lets go is now a stated limit of the interface
+specification; the other three, among them a word lost after an output reset when `core_clk`
+runs no faster than `out_clk`, are open.
 
 ## Targets
 
 Figures name their commit and run (`runs/README.rst`). The function figures come from the RTL of
-c55af07. The layout figures come from R6, the clean checkout's `make -j 3 signoff` on the RTL
-before aa1092e; G15 is the global route of the tree C9 (609e059), which R6 reproduced; R3 is the
+c55af07. Rows that name R10 come from the revised RTL's sign-off run (stopped before routing,
+DRC and LVS reported). The other layout figures come from R6, the clean checkout's
+`make -j 3 signoff` on the RTL before aa1092e; G15 is the global route of the tree C9 (609e059), which R6 reproduced; R3 is the
 earlier dirty pass of baf2601.
 
 | Target | Statement of work | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at ss 100C 1.60 V | 13.333 ns, WNS >= 0 | -1.146 ns on 5 of 30,605 endpoints, all from `scan_in[0..6]` through hold delay cells that the shift SDC's out_clk reference called for; open. +3.029 ns at tt | b1d4b06 R6 |
+| Core clock, setup at ss 100C 1.60 V | 13.333 ns, WNS >= 0 | -2.518 ns on 58 of 30,605 endpoints, at nets that the ECO's guides detour across the block; open. +1.304 ns at tt. Shift setup +4.028 ns at ss | 37972b6 and 964c48c R10 |
 | Output clock, setup at ss | 16.0 ns, WNS >= 0 | met in sign-off | b1d4b06 R6 |
-| Hold at ff -40C 1.95 V (and at ss and tt) | >= 0 | met in func at every corner (+0.076 ns at ff); in shift met at ss and ff, -0.027 ns at tt on 2 endpoints from `scan_in[2]`; open | b1d4b06 R6 |
+| Hold at ff -40C 1.95 V (and at ss and tt) | >= 0 | met in every mode and corner, worst +0.031 ns at ff | 37972b6 and 964c48c R10 |
 | Engine rate (bytes per 1,000 offered cycles) | >= 1000 | 1000: the lowest rate of the 80 rectangles of the workload run's calibration pass, measured from the ports, 65 of them literal-only and 15 with matches, among them quiet-then-literal copy and gradient rectangles whose compressed data end just under the pixel count (962 on the RTL before 1df27a9) | c55af07, bench run `workload` in the function checks |
 | Two rectangles compressing at once | yes | yes, 19 overlapping pairs | c55af07, bench run `workload` |
 | Core clock skew at ss | port registers within 500 ps of the mean | 0.315 ns over 50 port registers, mean insertion 7.605 ns (1.052 ns over all 14,922 registers, the palette's being late) | b1d4b06 R6 |
 | Output clock skew at ss | port registers within 500 ps of the mean | 0.053 ns over 152 port registers, mean insertion 3.036 ns | b1d4b06 R6 |
 | Global route | no overflow | 0; 0 on the revised RTL | d20f1c6 G15; b1d4b06 R6; 37972b6 G18 |
-| Detailed route | no violations | 0 router violations, 0 antenna nets; routing, DRC (KLayout, kit deck, density not checked) and LVS pass. On the revised RTL, 0 router violations and 0 antenna nets at the flow's detailed route, before the ECO and sign-off | b1d4b06 R6; 37972b6 R10 |
+| Detailed route | no violations | 0 router violations, 0 antenna nets; routing, DRC (KLayout, kit deck, density not checked) and LVS pass. On the revised RTL, 0 router violations and 0 antenna nets at the flow's detailed route and after the ECO's route; its DRC and LVS have not reported | b1d4b06 R6; 37972b6 and 964c48c R10 |
 | Starting utilization | 46% | 46.2% on the frozen core of 4,721.90 x 1,180.48 um (die 4,743.66 x 1,202.24 um) | b1d4b06 R6 |
 | Placed cells | about 38,000 (statement of work); about 95,000, within 10%, in the corrected plan and the specification's limits | 98,575 as placed (the targets check of e63c73d on R6's databases); 106,784 on the final database by sign-off's count, 4,323 of them antenna diodes. R6's own targets check, which then counted the final database, failed | e63c73d on b1d4b06 R6 |
 | Scan chains | 8 | 8, each shifting 256 bits through on the final netlist | b1d4b06 R6 |
@@ -72,8 +63,8 @@ earlier dirty pass of baf2601.
 ## Release
 
 No release has been made, and 1.0 is not released. The RTL of aa1092e to c55af07 has been
-routed globally without overflow (G18) and detailed-routed clean (R10), but neither the repairs of the earlier misses (835bfbb,
-0dffa92) nor the new RTL has reached sign-off. The release is to come from a clean checkout's
+routed and repaired by the ECO without router violations (R10), and its sign-off failed on setup,
+slew and capacitance at nets that the ECO's guides detour. The release is to come from a clean checkout's
 `make -j 3 signoff` on a commit whose global route ends without overflow, followed by
 `signoff run signoff/caledonia_enc.toml --release`. Until then a user can rely on the interface
 specification and the integration notes for the present RTL, and on R6's figures in the table
