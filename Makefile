@@ -317,7 +317,7 @@ SIGNOFF_CORES ?= 6
 # --record on make's command line renews runs/signoff.csv from the whole run
 SIGNOFF_ARGS ?=
 
-.PHONY: ci ci-function ci-flow model-tests cases
+.PHONY: ci ci-function ci-flow model-tests cases reset-path-test
 
 model-tests:
 	python3 -m unittest discover -s tests -p 'test_*.py'
@@ -325,7 +325,22 @@ model-tests:
 cases:
 	python3 -m model.generate_cases
 
-ci-function: model-tests
+# The reset path alone (both reset synchronizers and the handshake) in Verilator, against the
+# handshake's rules; the bench prints RESET PATH PASS as its last line only when they hold.
+RESET_PATH_DIR := build/reset_path
+RESET_PATH_SOURCES := rtl/sync_2ff.sv rtl/reset_sync.sv rtl/reset_handshake.sv tb/reset_path_tb.sv
+RESET_PATH_CASES ?= 3000
+
+reset-path-test:
+	@rm -rf $(RESET_PATH_DIR); mkdir -p $(RESET_PATH_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module reset_path_tb \
+		-Mdir $(RESET_PATH_DIR)/obj -o sim $(RESET_PATH_SOURCES) > $(RESET_PATH_DIR)/build.log 2>&1 \
+		|| { tail -n 20 $(RESET_PATH_DIR)/build.log; exit 1; }
+	$(RESET_PATH_DIR)/obj/sim +random_cases=$(RESET_PATH_CASES) > $(RESET_PATH_DIR)/sim.log 2>&1; \
+		status=$$?; grep -v '^- ' $(RESET_PATH_DIR)/sim.log | tail -n 12; \
+		test $$status -eq 0 && test "$$(grep -v '^- ' $(RESET_PATH_DIR)/sim.log | tail -n 1)" = "RESET PATH PASS"
+
+ci-function: model-tests reset-path-test
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
 ci-flow: place check-floorplan
