@@ -68,6 +68,7 @@
       "+test=backpressure +seed=3",
       "+test=reset_core",
       "+test=reset_out",
+      "+test=reset_slow",
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -277,8 +277,13 @@ module caledonia_enc_tb;
     initial begin : core_clock
         real high;
         real low;
+        string test;
         if (!$value$plusargs("period_ns=%f", core_period))
             core_period = 13.333;
+        // the slow-clock reset test runs core_clk at 40 MHz against out_clk at 62.5 MHz, which
+        // the interface allows ("either clock may run slower")
+        if ($value$plusargs("test=%s", test) && test == "reset_slow")
+            core_period = 25.0;
         high = $rtoi(core_period * 500.0 + 0.5) / 1000.0;
         low = core_period - high;
         forever begin
@@ -339,6 +344,11 @@ module caledonia_enc_tb;
         end
     endtask
 
+    bit reset_pin_rose = 1'b0;
+
+    always @(posedge core_rst_n or posedge out_rst_n)
+        reset_pin_rose = 1'b1;
+
     always @(posedge core_clk) begin : input_monitor
         bit in_reset;
 
@@ -373,9 +383,11 @@ module caledonia_enc_tb;
             fail("pix_ready high while the core or the data path is in reset");
 
         // pix_ready rises within fourteen out_clk cycles and eighteen core_clk cycles of the
-        // reset ending, counted together, or four core_clk cycles in test mode
-        if (core_rst_n && out_rst_n && (core_high_edges == 1 || out_high_core_edges == 1))
+        // later reset ending, counted together, or four core_clk cycles in test mode. A pulse
+        // that no core_clk edge samples ends too.
+        if (core_rst_n && out_rst_n && (core_high_edges == 1 || out_high_core_edges == 1 || reset_pin_rose))
             ready_deadline = core_cycle + ready_cycles();
+        reset_pin_rose = 1'b0;
         if (ready_deadline >= 0) begin
             if (pix_ready === 1'b1)
                 ready_deadline = -1;
@@ -1425,6 +1437,67 @@ module caledonia_enc_tb;
         idle(20);
     endtask
 
+    // Two short output resets at core_clk 40 MHz against out_clk 62.5 MHz, the second at a
+    // delay that steps through the first one's handshake, each pair followed by a fill
+    // rectangle offered once the second reset has reached the data path. Its header is taken
+    // within the bound after the second reset, and its beat must come out whole.
+    localparam int SlowResetSteps = 64;
+
+    task automatic run_double_output_resets();
+        logic [31:0] header;
+        logic [23:0] color;
+        longint      released;
+        bit          taken;
+        int          waited;
+
+        ready_percent = 0;
+        header = 32'h1000_0000 | 32'(1 << 16) | 32'(1);
+        for (int trial = 0; trial < SlowResetSteps; trial++) begin
+            color = 24'h40_0000 | 24'(trial * 24'h0107);
+            #(0.3 * core_period);
+            out_rst_n = 1'b0;
+            #0.3;
+            out_rst_n = 1'b1;
+            #(7.3 * trial);
+            out_rst_n = 1'b0;
+            #0.3;
+            out_rst_n = 1'b1;
+            released = core_cycle;
+            idle(5);
+            last_progress = core_cycle;
+
+            offer(header, taken);
+            if (core_cycle - released > ready_cycles() + 1)
+                fail($sformatf("double output reset %0d: first word taken %0d cycles after the second reset",
+                               trial, core_cycle - released));
+            offer({8'h00, color}, taken);
+            pix_valid = 1'b0;
+
+            waited = 0;
+            while (enc_tvalid !== 1'b1 && waited < 300) begin
+                step();
+                waited++;
+            end
+            if (enc_tvalid !== 1'b1 || enc_tdata !== {32'h0, color[7:0], color[15:8], color[23:16], 8'h80}
+                || enc_tkeep !== 8'h0f || enc_tlast !== 1'b1 || enc_tuser !== 1'b0)
+                fail($sformatf("double output reset %0d: fill after the resets: enc_tvalid %b, enc_tdata 0x%016x",
+                               trial, enc_tvalid, enc_tdata));
+
+            // the held beat goes with an output reset long enough for three core_clk edges to
+            // sample it, and the block is idle again before the next pair
+            #(0.3 * OutPeriod);
+            out_rst_n = 1'b0;
+            repeat (6) @(posedge out_clk);
+            #(0.4 * OutPeriod);
+            out_rst_n = 1'b1;
+            last_progress = core_cycle;
+            idle(ready_cycles() + 4);
+        end
+        $display("double output resets: %0d pairs at core_clk %.3f ns", SlowResetSteps, core_period);
+        ready_percent = 100;
+        idle(20);
+    endtask
+
     task automatic run_probe_resets();
         ready_percent = 0;
         idle(20);
@@ -1478,6 +1551,7 @@ module caledonia_enc_tb;
                 ready_percent = 75;
             end
             "reset_core", "reset_out": case_name = test_name;
+            "reset_slow": case_name = "reset_out";
             default: ;
         endcase
         $display("test %s, case %s, seed %0d, core_clk %.3f ns, out_clk %.1f ns",
@@ -1487,7 +1561,7 @@ module caledonia_enc_tb;
             $finish;
         end
 
-        if (test_name inside {"reset_core", "reset_out"}) begin
+        if (test_name inside {"reset_core", "reset_out", "reset_slow"}) begin
             load_case(0, {case_name, ".p1"});
             load_case(1, {case_name, ".p2"});
         end else begin
@@ -1512,6 +1586,7 @@ module caledonia_enc_tb;
                 run_double_resets();
             end
             "reset_out": run_reset(1'b0);
+            "reset_slow": run_double_output_resets();
             default: run_single(1'b0);
         endcase
 

@@ -143,9 +143,26 @@ module reset_path_tb;
     end
 
     // the later reset's end starts the bound
+    realtime later_end = -1.0;
+    real     worst_share = 0.0;
+    string   worst_case = "";
+
     always @(posedge core_rst_n or posedge out_rst_n)
-        if (core_rst_n === 1'b1 && out_rst_n === 1'b1)
+        if (core_rst_n === 1'b1 && out_rst_n === 1'b1) begin
             release_deadline = $realtime + 14.0 * out_period + 18.0 * core_period;
+            later_end = $realtime;
+        end
+
+    // the longest release after a reset's end, as a share of the bound
+    always @(posedge datapath_rst_n)
+        if (later_end >= 0.0 && core_rst_n === 1'b1 && out_rst_n === 1'b1) begin
+            automatic real share = ($realtime - later_end) / (14.0 * out_period + 18.0 * core_period);
+            if (share > worst_share) begin
+                worst_share = share;
+                worst_case = case_name;
+            end
+            later_end = -1.0;
+        end
 
     always @(negedge core_rst_n or negedge out_rst_n)
         release_deadline = -1.0;
@@ -356,6 +373,7 @@ module reset_path_tb;
             end
         end
 
+        $display("longest release after the later reset's end: %.1f%% of the bound, in %s", 100.0 * worst_share, worst_case);
         $display("%0d cases, %0d failed, %0d errors", cases_run, cases_failed, errors);
         if (errors == 0)
             $display("RESET PATH PASS");
