@@ -360,38 +360,22 @@ if {$torn} {
 write_guides $::env(STAGE_DIR)/eco_global.guide
 
 # Changed and new nets take the incremental global route's guides, and every other net those
-# of the route.
-set source [open $::env(STAGE_DIR)/eco_global.guide]
-set target [open $::env(STAGE_DIR)/eco.guide w]
-set kept 0
-set name ""
-set lines {}
-while {[gets $source line] >= 0} {
-    if {$line eq "("} {
-        set lines {}
-    } elseif {$line eq ")"} {
-        if {![dict exists $rerouted $name] && [dict exists $routed_guides $name]} {
-            set lines [dict get $routed_guides $name]
-            incr kept
-        }
-        puts $target "$name\n(\n[join $lines \n]\n)"
-    } elseif {[llength $line] == 1} {
-        set name $line
-    } else {
-        lappend lines $line
-    }
-}
-close $source
-close $target
+# of the route; a changed net that the incremental route detoured is boxed to its pins
+# (eco_guides.tcl).
+source $::env(FLOW_DIR)/eco_guides.tcl
+lassign [write_eco_guides $::env(STAGE_DIR)/eco_global.guide $::env(STAGE_DIR)/eco.guide \
+    $reports/eco_boxed_guides.txt $rerouted $routed_guides] kept clipped macro_kept
 if {!$kept} {
     utl::error FLW 20 "no net of eco_global.guide matched a net routed before the ECO"
 }
-puts "guides of $kept nets kept as routed"
+puts "guides of $kept nets kept as routed, $clipped changed nets boxed to their pins, $macro_kept far ones kept beside macros"
 
 set summary [open $reports/eco.txt w]
 puts $summary "new or resized cells  [llength $changed]"
 puts $summary "decaps taken out      $removed"
 puts $summary "nets routed again     $torn"
 puts $summary "guides kept as routed $kept"
+puts $summary "changed nets boxed    $clipped"
+puts $summary "far nets by macros    $macro_kept"
 close $summary
 save_design eco_guided

@@ -54,6 +54,29 @@ if {![design_is_routed]} {
 }
 set antenna_nets [check_antennas -report_file $reports/eco_antenna.rpt]
 
+# detours
+# Nets over 500 um whose route is more than three times their pins' half-perimeter, the census
+# that found the detours of R10's ECO (119 such nets there, against 68 on R10's own route)
+source $::env(FLOW_DIR)/eco_guides.tcl
+set dbu [$block getDefUnits]
+set detoured 0
+set long_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set box [pin_box $net]
+    if {[llength $box] != 4} continue
+    lassign $box x0 y0 x1 y1
+    set half_perimeter [expr {double($x1 - $x0 + $y1 - $y0) / $dbu}]
+    set length [expr {double([[$net getWire] getLength]) / $dbu}]
+    if {$length > 500} {
+        incr long_nets
+        if {$length > 3 * $half_perimeter} {
+            incr detoured
+        }
+    }
+}
+puts "$detoured of $long_nets routed nets over 500 um are routed at more than three times their pins' half-perimeter"
+
 # results
 set category [$block findMarkerCategory DRC]
 set markers [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
@@ -63,6 +86,7 @@ puts $summary "DRC markers           $markers"
 puts $summary "antenna nets          $antenna_nets"
 puts $summary "antenna rounds        $rounds"
 puts $summary "all nets routed       [expr {$routed ? "yes" : "no"}]"
+puts $summary "detoured nets         $detoured of $long_nets over 500 um at 3x their pins' half-perimeter"
 close $summary
 if {$markers > $::env(ROUTE_DRC_LIMIT) || $antenna_nets > $::env(ANTENNA_NET_LIMIT) || !$routed} {
     write_db $::env(STAGE_DIR)/eco_failed.odb

@@ -102,6 +102,10 @@ ECO_SETUP_MARGIN = 0.05
 # otherwise. On R6's extraction this rule left 1 of 57 such nets over the limits, as the
 # placement estimate times the new nets.
 ECO_FAR_UM = 300
+# A changed net whose incremental global-route guides reach farther than ECO_GUIDE_DETOUR_UM
+# beyond its pins' box is routed inside that box, widened by ECO_GUIDE_BOX_UM (both um)
+ECO_GUIDE_DETOUR_UM = 40
+ECO_GUIDE_BOX_UM = 10
 
 # finish
 FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
