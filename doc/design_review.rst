@@ -285,8 +285,8 @@ in which a bit changing near an edge could resolve either way. The RTL was not r
 
 The final form (c2fb509) was reviewed again in the same way, against the same documents and the
 handshake's RTL, with an event-level model that swept both clock periods as well as phases.
-Case 2 is answered by a stated limit in the interface specification. The other findings are
-open: no fix has been made or simulated yet.
+Case 1 is repaired and tested. Case 2 is answered by a stated limit in the interface
+specification. Cases 3 and 4 are open.
 
 .. list-table::
    :header-rows: 1
@@ -304,10 +304,16 @@ open: no fix has been made or simulated yet.
        has already dropped, the core takes stale answers, ``write_cleared`` rises while the
        read side runs, and ``pix_ready`` rises and falls again with no reset, so a word is lost
      - high
-     - open: either require ``core_clk`` to run faster than ``out_clk`` from a reset until
-       ``pix_ready`` rises, or give the answer a third state so that it names the request it
-       answers
-     - not tested; the bench runs the nominal clocks only
+     - The output side has the core acknowledge every output reset before it answers again
+       (``read_fresh``, ``read_ack_wait`` and the core's ``reset_ack``), and the core keeps its
+       request low meanwhile, so each answer that it takes was made for a request raised after
+       the latest output reset; the data path is held while the core sees the read side held
+     - ``make reset-path-test`` (the reset path alone: this case at its stated times, sweeps of
+       a second output reset across the first one's handshake at ``core_clk`` 40, 33 and 75 MHz,
+       and 3,000 random cases of both resets at random clocks); on the RTL before the repair
+       this case and 40 of 3,602 cases fail. The bench's ``reset_slow`` (64 pairs of output
+       resets at ``core_clk`` 40 MHz, each followed by a fill that must come out whole) fails on
+       that RTL too
    * - 2
      - At the nominal clocks, an output reset pulse of 0.3 ns just after the read side lets go
        is seen by the core only after it has released the data path, so ``pix_ready`` rises

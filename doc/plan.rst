@@ -54,8 +54,23 @@ output reset shows. The output side holds its FIFO read side in reset (``read_he
 marks that it has seen the request (``read_armed``). On that answer the core clears the FIFO
 write pointer (``write_cleared``) and drops the request, and the read side lets go once it sees
 the request gone. ``read_armed`` falls at the next ``out_clk`` edge, whatever the request.
+
+An output reset makes the output side forget the request that it was answering, while the core
+may still hold an answer sampled before the reset or a request raised on an earlier one. So
+that each answer that the core takes was made for a request raised after the latest output
+reset, the output side has the core acknowledge every output reset before it answers again. The
+reset sets ``read_fresh`` (with ``read_held`` and without ``read_armed``). The output side waits
+until it sees the core's ``reset_ack`` low, whose synchronizer resets high so that only a low
+sampled after the reset counts, then sets ``read_ack_wait``, and clears ``read_fresh`` and then
+``read_ack_wait`` once it sees ``reset_ack`` high. While the core sees either flag it keeps its
+request and ``write_cleared`` low, and it raises ``reset_ack`` only while it sees
+``read_ack_wait`` and its own request is low. A ``reset_ack`` high that the output side sees
+after that low was therefore raised after the core had seen this reset, and every request that
+the output side answers afterwards was raised after the core saw the flags clear.
+
 The data path is held from a reset until the core has seen the read side let go with no reset
-pending, and the FIFO takes no word until then. ``pix_ready`` falls through its register's reset
+pending, and the FIFO takes no word until then; it is also held whenever the core sees the read
+side held. ``pix_ready`` falls through its register's reset
 pin, one register and the data path's reset tree after a ``core_clk`` edge. The timer checks the
 tree's recovery and removal at every register but does not time a reset pin through to the
 port, so that path is held to the port budget by its structure alone, and it is not in the
@@ -68,16 +83,21 @@ A core reset resets only the data path and the pending request, not the handshak
 (``flush_request``, ``write_cleared``). A handshake cut by a core reset would leave the output
 side answering a request that the core no longer remembered, and the core could take that late
 answer for one to a new request and let words into the FIFO just before the read side is reset
-again. Every power-up asserts ``out_rst_n`` too, and ``read_held`` without ``read_armed`` sets
-the request whatever the state, so the handshake starts from a known state once ``out_rst_n``
-has spanned three ``core_clk`` edges. The core's synchronizer of the answer keeps running through
+again. Every power-up asserts ``out_rst_n`` too, and ``read_fresh`` clears the request,
+``write_cleared`` and ``reset_ack`` whatever their state, so the handshake starts from a known
+state once ``out_rst_n`` has spanned three ``core_clk`` edges. The core's synchronizer of the answer keeps running through
 a core reset for the same reason, so the core never reads a reset value as an answer.
 
 The write pointer is cleared only while the read side is held, and the read side lets go only
 after the pointer is clear, so the read side never sees it jump and a stale FIFO entry can
-never look valid, whichever synchronizer resolves first. The answer bits step through 00, 10,
-11 and 01 one bit at a time, except when ``out_rst_n`` forces 10 from 01. The core may then
-read 00 or 11 for one cycle, and neither makes it act. An output reset also resets the read
+never look valid, whichever synchronizer resolves first. The answer bits ``read_held`` and
+``read_armed`` step through 00, 10, 11 and 01 one bit at a time, and ``read_fresh`` and
+``read_ack_wait`` through 10, 11, 01 and 00 while ``read_held`` alone is high, except when
+``out_rst_n`` forces the reset state. The core can then read a mix of old and new bits for one
+cycle. A mix with ``read_held`` low stands for the release before the reset, and one with
+``read_held`` high comes while the reset already holds the read side, so a write pointer cleared
+on it is cleared while the read side is held; the core then sees ``read_fresh`` and drops its
+request. An output reset also resets the read
 pointer at once while the core may still write. The core's view of it can then be wrong for a
 few cycles, and it can overwrite words, but the data path is reset within four ``core_clk``
 cycles and the handshake clears everything written meanwhile before the read side lets go.
@@ -847,29 +867,27 @@ The ECO stage works on the detailed route. It extracts the block at ss and ff as
 one corner in each session, and reads the placement estimates first, so that nets which the
 repair creates or changes are estimated while every other net keeps its extracted parasitics.
 It gives each output that leaves the block straight from a register a ``buf_4`` beside the
-register, and repairs slew and capacitance on those parasitics without a margin. A margin is
-left out because the cells that it adds make the incremental global route reroute nets far
-beyond them (on R7 a 20% margin changed 2,875 cells, and the detailed route had 54,808
-violations after four passes). A net that is still over a limit, because its route detours far from its
-Steiner tree, gets a ``buf_8`` beside its driver, or halfway to loads more than 300 um away when
-that point is outside the macros, and its antenna diodes are taken off. Setup and hold are
-repaired next, and hold once more with the shift SDC for the ``scan_in`` paths. The fanout limit
-is lifted for the repair, because the resizer counts antenna diodes as loads and sign-off does
-not. Decap cells beside
+register, and repairs slew and capacitance on those parasitics without a margin, since a margin
+adds cells whose nets the incremental global route then reroutes far beyond them. A net that is
+still over a limit, because its route detours far from its Steiner tree, gets a ``buf_8``
+beside its driver, or halfway to loads more than 300 um away when that point is outside the
+macros, and its antenna diodes are taken off. Setup and hold are repaired next, and hold once
+more with the shift SDC for the ``scan_in`` paths. The fanout limit is lifted for the repair,
+because the resizer counts antenna diodes as loads and sign-off does not. Decap cells beside
 each new or resized cell are taken out, and only those cells are legalized, with every other
-cell locked. The global route is updated for the changed nets with congestion allowed, and
-only the changed and new nets take its guides. Every other net keeps the guides that it was
-routed on. Without congestion allowed, the incremental global route also moved unchanged nets
-(4,556 of them on R10's route, mostly off met3 to met5), and the full route's first pass had
-107,321 violations with the routed guides kept and 213,017 without, against 91,720 with
-congestion allowed (E8) and 89,402 in R10's own detailed route. The database and guides are
-written, and a new session routes every net again from the guides, with antenna repair, as the
-detailed-route stage does. In the repair session itself ``repair_antennas`` crashed after a
-clean route (R7). An incremental detailed route of the changed nets
-alone converged far more slowly on this block (runs E2, E3 and E6), while the full route from
-the guides ended clean in about an hour on the RTL before the revision (E3b). On the revised
-RTL the full route of R10's ECO had not ended after 2 hours 39 minutes (1,452 violations after
-11 passes).
+cell locked.
+
+The global route is updated for the changed nets with congestion allowed, so that it moves no
+other net, and only the changed and new nets take its guides; every other net keeps the guides
+that it was routed on. With congestion allowed the incremental route can send a changed net
+round the congested middle band, so a changed net whose guides reach more than 40 um beyond its
+pins' box is given that box instead, widened by 10 um and snapped to the global-route grid, on
+every signal layer, unless the box meets a macro (``reports/eco_boxed_guides.txt`` lists them).
+The database and guides are written, and a new session numbers the remaining antenna diodes
+again without gaps, so that ``repair_antennas`` can name new ones, and routes every net again
+from the guides, with antenna repair, as the detailed-route stage does. An incremental detailed
+route of the changed nets alone converges far more slowly on this block than the full route
+from the guides.
 
 Figures outside sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~
