@@ -68,7 +68,11 @@ CORE_CLOCK_TAPS = 8
 # 10% took one of ten met3 tracks, one of seven met4 tracks and one of two met5 tracks in every
 # cell. These layers carry no cell pins, and with them held back the revised RTL's global
 # route overflowed by 648 (run R9); with none held back the same tree routed without overflow.
-ROUTE_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0 met4 0 met5 0
+# With 45% held back on met1, R11's tree overflowed by 279 (227 after 91 passes), most of it on
+# met3 in two spots that the tree and its repair fill: the middle band east of window 1 and
+# the north strip above the hash table. With 40% the same tree routed without overflow, with
+# 2% less wire (G20).
+ROUTE_LAYER_ADJUSTMENTS = met1 0.40 met2 0.35 met3 0 met4 0 met5 0
 ROUTE_CONGESTION_ITERATIONS = 30
 ROUTE_OVERFLOW_LIMIT = 0
 # Setup slack that repair on the global route must leave, from the stage margins of the plan
