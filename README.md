@@ -99,7 +99,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's tests, `signoff run signoff/caledonia_enc.toml --only lock,design,bench,coverage,mutants`,
+It runs the model's tests, the bench of the reset path alone (`make reset-path-test`, Verilator),
+`signoff run signoff/caledonia_enc.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement (with the scan chains), `signoff run --early` on the placed database
 and the floorplan and scan check. `make place` runs the flow alone, and `make cts groute droute eco
 finish gds views` goes on to the clock tree, routing, the ECO stage (output port buffers and repair on
