@@ -882,7 +882,9 @@ other net, and only the changed and new nets take its guides; every other net ke
 that it was routed on. With congestion allowed the incremental route can send a changed net
 round the congested middle band, so a changed net whose guides reach more than 40 um beyond its
 pins' box is given that box instead, widened by 10 um and snapped to the global-route grid, on
-every signal layer, unless the box meets a macro (``reports/eco_boxed_guides.txt`` lists them).
+every signal layer above met1, with met1 only in the global-route cells of its pins as the
+global route gives it, unless the box meets a macro (``reports/eco_boxed_guides.txt`` lists
+them).
 The database and guides are written, and a new session numbers the remaining antenna diodes
 again without gaps, so that ``repair_antennas`` can name new ones, and routes every net again
 from the guides, with antenna repair, as the detailed-route stage does. An incremental detailed

@@ -10,7 +10,7 @@
 # 68 on the route before the ECO, and sign-off failed on their slew and setup. A changed net
 # whose guides reach more than ECO_GUIDE_DETOUR_UM beyond its pins' box therefore takes instead
 # that box, widened by ECO_GUIDE_BOX_UM and snapped out to the global-route grid, on every
-# signal layer, so that the detailed route finds its way inside it. A net whose box meets a
+# signal layer above the lowest, so that the detailed route finds its way inside it. A net whose box meets a
 # macro keeps its guides, since the box might hold no way round the macro.
 proc pin_box {net} {
     set box {}
@@ -34,6 +34,23 @@ proc pin_box {net} {
         set y1 [expr {max($y1, $d)}]
     }
     list $x0 $y0 $x1 $y1
+}
+
+# The lowest signal layer is given only the global-route cells of the net's pins, for pin
+# access, as the global route gives it: with the box on met1 as well (ffb5db1), R11's ECO route
+# drew long met1 wires through the boxes, and all of the 65 violations left after 18 passes were
+# met1 shorts and spacing.
+proc pin_cell_guides {net grid_x grid_y layer} {
+    set lines {}
+    foreach term [$net getITerms] {
+        set rect [$term getBBox]
+        set cell [list [snap_down $grid_x [$rect xMin]] [snap_down $grid_y [$rect yMin]] \
+            [snap_up $grid_x [expr {[$rect xMax] + 1}]] [snap_up $grid_y [expr {[$rect yMax] + 1}]] $layer]
+        if {[lsearch -exact $lines $cell] < 0} {
+            lappend lines $cell
+        }
+    }
+    return $lines
 }
 
 # A box over a macro could hold no path round it, so such a net keeps its guides
@@ -140,7 +157,10 @@ proc write_eco_guides {source_path target_path report_path rerouted routed_guide
                     } elseif {$far} {
                         puts $boxed [format "%s  %.1f %.1f %.1f %.1f  %.1f %.1f %.1f %.1f" $name \
                             {*}[lmap v [list $px0 $py0 $px1 $py1 $gx0 $gy0 $gx1 $gy1] {expr {double($v) / $dbu}}]]
-                        set lines [lmap layer $signal_layers {list $bx0 $by0 $bx1 $by1 $layer}]
+                        set lines [pin_cell_guides $net $grid_x $grid_y [lindex $signal_layers 0]]
+                        foreach layer [lrange $signal_layers 1 end] {
+                            lappend lines [list $bx0 $by0 $bx1 $by1 $layer]
+                        }
                         incr clipped
                     }
                 }
