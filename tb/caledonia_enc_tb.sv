@@ -1385,15 +1385,46 @@ module caledonia_enc_tb;
     // must not make the block drop a word that it took after pix_ready rose.
     localparam int DoubleResetSteps = 60;
 
+    // A one-pixel fill after a reset: its header is taken within the bound after the reset's
+    // end (released), and its beat, held with enc_tready low, must come out whole.
+    task automatic one_pixel_fill(input string label, input int trial, input logic [23:0] color,
+                                  input longint released);
+        bit taken;
+        int waited;
+
+        offer(32'h1000_0000 | 32'(1 << 16) | 32'(1), taken);
+        if (core_cycle - released > ready_cycles() + 1)
+            fail($sformatf("%s %0d: first word taken %0d cycles after the second reset",
+                           label, trial, core_cycle - released));
+        offer({8'h00, color}, taken);
+        pix_valid = 1'b0;
+
+        waited = 0;
+        while (enc_tvalid !== 1'b1 && waited < 300) begin
+            step();
+            waited++;
+        end
+        if (enc_tvalid !== 1'b1 || enc_tdata !== {32'h0, color[7:0], color[15:8], color[23:16], 8'h80}
+            || enc_tkeep !== 8'h0f || enc_tlast !== 1'b1 || enc_tuser !== 1'b0)
+            fail($sformatf("%s %0d: fill after the resets: enc_tvalid %b, enc_tdata 0x%016x",
+                           label, trial, enc_tvalid, enc_tdata));
+    endtask
+
+    // An output reset over the given number of out_clk edges takes a held beat away
+    task automatic drop_held_beat(input int out_edges);
+        #(0.3 * OutPeriod);
+        out_rst_n = 1'b0;
+        repeat (out_edges) @(posedge out_clk);
+        #(0.4 * OutPeriod);
+        out_rst_n = 1'b1;
+        last_progress = core_cycle;
+    endtask
+
     task automatic run_double_resets();
-        logic [31:0] header;
         logic [23:0] color;
         longint      released;
-        bit          taken;
-        int          waited;
 
         ready_percent = 0;
-        header = 32'h1000_0000 | 32'(1 << 16) | 32'(1);
         for (int trial = 0; trial < DoubleResetSteps; trial++) begin
             color = 24'h20_0000 | 24'(trial * 24'h0103);
             #(0.3 * core_period);
@@ -1407,30 +1438,10 @@ module caledonia_enc_tb;
             released = core_cycle;
             last_progress = core_cycle;
 
-            offer(header, taken);
-            if (core_cycle - released > ready_cycles() + 1)
-                fail($sformatf("double reset %0d: first word taken %0d cycles after the second reset",
-                               trial, core_cycle - released));
-            offer({8'h00, color}, taken);
-            pix_valid = 1'b0;
-
-            waited = 0;
-            while (enc_tvalid !== 1'b1 && waited < 300) begin
-                step();
-                waited++;
-            end
-            if (enc_tvalid !== 1'b1 || enc_tdata !== {32'h0, color[7:0], color[15:8], color[23:16], 8'h80}
-                || enc_tkeep !== 8'h0f || enc_tlast !== 1'b1 || enc_tuser !== 1'b0)
-                fail($sformatf("double reset %0d: fill after the resets: enc_tvalid %b, enc_tdata 0x%016x",
-                               trial, enc_tvalid, enc_tdata));
+            one_pixel_fill("double reset", trial, color, released);
 
             // the held beat goes with an output reset
-            #(0.3 * OutPeriod);
-            out_rst_n = 1'b0;
-            repeat (3) @(posedge out_clk);
-            #(0.4 * OutPeriod);
-            out_rst_n = 1'b1;
-            last_progress = core_cycle;
+            drop_held_beat(3);
             idle(4);
         end
         ready_percent = 100;
@@ -1444,14 +1455,10 @@ module caledonia_enc_tb;
     localparam int SlowResetSteps = 64;
 
     task automatic run_double_output_resets();
-        logic [31:0] header;
         logic [23:0] color;
         longint      released;
-        bit          taken;
-        int          waited;
 
         ready_percent = 0;
-        header = 32'h1000_0000 | 32'(1 << 16) | 32'(1);
         for (int trial = 0; trial < SlowResetSteps; trial++) begin
             color = 24'h40_0000 | 24'(trial * 24'h0107);
             #(0.3 * core_period);
@@ -1466,31 +1473,11 @@ module caledonia_enc_tb;
             idle(5);
             last_progress = core_cycle;
 
-            offer(header, taken);
-            if (core_cycle - released > ready_cycles() + 1)
-                fail($sformatf("double output reset %0d: first word taken %0d cycles after the second reset",
-                               trial, core_cycle - released));
-            offer({8'h00, color}, taken);
-            pix_valid = 1'b0;
-
-            waited = 0;
-            while (enc_tvalid !== 1'b1 && waited < 300) begin
-                step();
-                waited++;
-            end
-            if (enc_tvalid !== 1'b1 || enc_tdata !== {32'h0, color[7:0], color[15:8], color[23:16], 8'h80}
-                || enc_tkeep !== 8'h0f || enc_tlast !== 1'b1 || enc_tuser !== 1'b0)
-                fail($sformatf("double output reset %0d: fill after the resets: enc_tvalid %b, enc_tdata 0x%016x",
-                               trial, enc_tvalid, enc_tdata));
+            one_pixel_fill("double output reset", trial, color, released);
 
             // the held beat goes with an output reset long enough for three core_clk edges to
             // sample it, and the block is idle again before the next pair
-            #(0.3 * OutPeriod);
-            out_rst_n = 1'b0;
-            repeat (6) @(posedge out_clk);
-            #(0.4 * OutPeriod);
-            out_rst_n = 1'b1;
-            last_progress = core_cycle;
+            drop_held_beat(6);
             idle(ready_cycles() + 4);
         end
         $display("double output resets: %0d pairs at core_clk %.3f ns", SlowResetSteps, core_period);
