@@ -26,7 +26,8 @@ The last layout that finished is R10, of the RTL of c55af07, with the flow of 37
 detailed route and of 964c48c from the ECO on. Its sign-off failed on setup at ss in `func`,
 on slew and on capacitance, at changed nets that the ECO's incremental global route sent
 across the block, and it was stopped before routing, DRC, LVS and the mutants reported. The
-ECO now routes such a net inside its pins' box (ffb5db1). The newest RTL is not signed off:
+ECO now routes such a net inside its pins' box (ffb5db1; met1 only in its pins' cells from
+7fa91ec). The newest RTL is not signed off:
 its layout, R11, has a global route without overflow (G20, with 40% of met1 held back from
 1aba50f) and a detailed route with no router violation and no antenna net, and had not
 finished its ECO stage when this was written. With the boxed guides of ffb5db1 the ECO route
