@@ -61,13 +61,27 @@ source $::env(FLOW_DIR)/eco_guides.tcl
 set dbu [$block getDefUnits]
 set detoured 0
 set long_nets 0
+# dbWire getLength returns a pointer in Tcl, so the length is summed over the wire's segments
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     set box [pin_box $net]
     if {[llength $box] != 4} continue
     lassign $box x0 y0 x1 y1
     set half_perimeter [expr {double($x1 - $x0 + $y1 - $y0) / $dbu}]
-    set length [expr {double([[$net getWire] getLength]) / $dbu}]
+    set length 0
+    $path_iterator begin [$net getWire]
+    while {[$path_iterator getNextPath $path]} {
+        while {[$path_iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {![$shape isVia]} {
+                incr length [$shape getLength]
+            }
+        }
+    }
+    set length [expr {double($length) / $dbu}]
     if {$length > 500} {
         incr long_nets
         if {$length > 3 * $half_perimeter} {
