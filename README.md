@@ -26,16 +26,12 @@ The last layout that finished is R10, of the RTL of c55af07, with the flow of 37
 detailed route and of 964c48c from the ECO on. Its sign-off failed on setup at ss in `func`,
 on slew and on capacitance, at changed nets that the ECO's incremental global route sent
 across the block, and it was stopped before routing, DRC, LVS and the mutants reported. The
-ECO now routes such a net inside its pins' box (ffb5db1; met1 only in its pins' cells from
-7fa91ec). The newest RTL is not signed off:
-its layout, R11, has a global route without overflow (G20, with 40% of met1 held back from
-1aba50f) and a detailed route with no router violation and no antenna net, and had not
-finished its ECO stage when this was written. With the boxed guides of ffb5db1 the ECO route
-still had 65 met1 violations after 18 passes and was stopped. It ran again with 7fa91ec, whose
-boxes leave met1 to the cells of a net's pins, and fell no faster (3,346 violations after 7
-passes, most on met1), so the cause of the ECO route's slow convergence is open
-(`runs/README.rst`, section Reset handshake repair). Finish, GDS, views and sign-off have not
-run on the RTL of 4dd9d2c.
+ECO now routes such a net inside its pins' box, with met1 only in its pins' cells. The newest
+RTL is not signed off. Its layout, R12, is a clean checkout's `make -j 3 signoff` of 7525c70.
+It has a global route without overflow and a detailed route with no router violation and no
+antenna net, and its ECO route ended without violations after 31 passes (2 hours 21 minutes, against 13 passes for its detailed route). The first antenna round after it was still routing when this was written (81 violations after its 15th pass), so the ECO stage has not ended. Finish, GDS, views and sign-off have not run on the RTL of
+4dd9d2c. Why the ECO route converges so much more slowly than the detailed route is open
+(`runs/README.rst`, section Clean checkout of 7525c70).
 `signoff/pending` holds the open items. Of the second review of the reset handshake
 (`doc/design_review.rst`), case 1 is repaired, case 2 is a stated limit of the interface
 specification, and the two low cases 3 and 4 are open.
@@ -44,7 +40,7 @@ specification, and the two low cases 3 and 4 are open.
 
 Figures name their commit and run (`runs/README.rst`). The function figures come from the RTL of
 4dd9d2c, in the function checks of b58b43f. Rows that name R10 come from the sign-off run of the
-RTL of c55af07 (stopped before routing, DRC and LVS reported), and rows that name R11 from the
+RTL of c55af07 (stopped before routing, DRC and LVS reported), and rows that name R12 from the
 layout of the RTL of 4dd9d2c, which has not reached sign-off. The other layout figures come from R6, the clean checkout's
 `make -j 3 signoff` on the RTL before aa1092e; G15 is the global route of the tree C9 (609e059), which R6 reproduced; R3 is the
 earlier dirty pass of baf2601.
@@ -58,8 +54,8 @@ earlier dirty pass of baf2601.
 | Two rectangles compressing at once | yes | yes, 19 overlapping pairs | 4dd9d2c, bench run `workload` |
 | Core clock skew at ss | port registers within 500 ps of the mean | 0.315 ns over 50 port registers, mean insertion 7.605 ns (1.052 ns over all 14,922 registers, the palette's being late) | b1d4b06 R6 |
 | Output clock skew at ss | port registers within 500 ps of the mean | 0.053 ns over 152 port registers, mean insertion 3.036 ns | b1d4b06 R6 |
-| Global route | no overflow | 0; 0 on the RTL of c55af07; 0 on the RTL of 4dd9d2c with 40% of met1 held back (279 with 45%) | d20f1c6 G15; b1d4b06 R6; 37972b6 G18; 1aba50f R11 |
-| Detailed route | no violations | 0 router violations, 0 antenna nets; routing, DRC (KLayout, kit deck, density not checked) and LVS pass. On the RTL of c55af07, 0 router violations and 0 antenna nets at the flow's detailed route and after the ECO's route; its DRC and LVS have not reported. On the RTL of 4dd9d2c, 0 router violations and 0 antenna nets at the flow's detailed route; its ECO route has not ended (65 violations after 18 passes with ffb5db1, stopped) | b1d4b06 R6; 37972b6 and 964c48c R10; 1aba50f R11 |
+| Global route | no overflow | 0; 0 on the RTL of c55af07; 0 on the RTL of 4dd9d2c with 40% of met1 held back (279 with 45% in R11) | d20f1c6 G15; b1d4b06 R6; 37972b6 G18; 35b9fea R11; 7525c70 R12 |
+| Detailed route | no violations | 0 router violations, 0 antenna nets; routing, DRC (KLayout, kit deck, density not checked) and LVS pass. On the RTL of c55af07, 0 router violations and 0 antenna nets at the flow's detailed route and after the ECO's route; its DRC and LVS have not reported. On the RTL of 4dd9d2c, 0 router violations and 0 antenna nets at the flow's detailed route; its ECO route ended with 0 router violations after 31 passes; its first antenna round had 81 after 16 passes and had not ended | b1d4b06 R6; 37972b6 and 964c48c R10; 7525c70 R12 |
 | Starting utilization | 46% | 46.2% on the frozen core of 4,721.90 x 1,180.48 um (die 4,743.66 x 1,202.24 um) | b1d4b06 R6 |
 | Placed cells | about 38,000 (statement of work); about 95,000, within 10%, in the corrected plan and the specification's limits | 98,575 as placed (the targets check of e63c73d on R6's databases); 106,784 on the final database by sign-off's count, 4,323 of them antenna diodes. R6's own targets check, which then counted the final database, failed | e63c73d on b1d4b06 R6 |
 | Scan chains | 8 | 8, each shifting 256 bits through on the final netlist | b1d4b06 R6 |
