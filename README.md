@@ -7,7 +7,7 @@ filtered data on four deflate engines with fixed Huffman codes, and sends each r
 packet on a 64-bit AXI4-Stream at 62.5 MHz. It is one flat sky130hd level with seven SRAM
 macros, built with our own Yosys and OpenROAD flow.
 
-![Routed layout of run R10 after its ECO, of the RTL of c55af07](runs/routed_r10_final.png)
+![Routed layout of run R12 after its ECO, of the RTL of 4dd9d2c, not signed off](runs/routed_r12_final.png)
 
 The block is not signed off, and no release has been made. The RTL was revised in commits
 aa1092e to c55af07 and in 4dd9d2c. A reset of one domain reaches the other only through a
@@ -22,14 +22,14 @@ reset path checks pass, and the mutants check fails: it catches 25 of 30 against
 and the fifth survivor is a term of the handshake that no legal input reaches
 (`doc/verification.rst`, section Known weaknesses).
 
-The last layout that finished is R10, of the RTL of c55af07, with the flow of 37972b6 to the
+The last layout that reached sign-off is R10, of the RTL of c55af07, with the flow of 37972b6 to the
 detailed route and of 964c48c from the ECO on. Its sign-off failed on setup at ss in `func`,
 on slew and on capacitance, at changed nets that the ECO's incremental global route sent
 across the block, and it was stopped before routing, DRC, LVS and the mutants reported. The
 ECO now routes such a net inside its pins' box, with met1 only in its pins' cells. The newest
 RTL is not signed off. Its layout, R12, is a clean checkout's `make -j 3 signoff` of 7525c70.
 It has a global route without overflow and a detailed route with no router violation and no
-antenna net, and its ECO route ended without violations after 31 passes (2 hours 21 minutes, against 13 passes for its detailed route). The first antenna round after it was still routing when this was written (81 violations after its 15th pass), so the ECO stage has not ended. Finish, GDS, views and sign-off have not run on the RTL of
+antenna net, and its ECO route ended without violations after 31 passes (2 hours 21 minutes, against 13 passes for its detailed route). Three antenna rounds, on 302, 42 and 3 nets, then left 0 DRC markers and 0 antenna nets, and finish and GDS followed. The hand-off views were being built when this was written, and the sign-off run and the project's own checks had not started. Sign-off has not run on the RTL of
 4dd9d2c. Why the ECO route converges so much more slowly than the detailed route is open
 (`runs/README.rst`, section Clean checkout of 7525c70).
 `signoff/pending` holds the open items. Of the second review of the reset handshake
@@ -55,7 +55,7 @@ earlier dirty pass of baf2601.
 | Core clock skew at ss | port registers within 500 ps of the mean | 0.315 ns over 50 port registers, mean insertion 7.605 ns (1.052 ns over all 14,922 registers, the palette's being late) | b1d4b06 R6 |
 | Output clock skew at ss | port registers within 500 ps of the mean | 0.053 ns over 152 port registers, mean insertion 3.036 ns | b1d4b06 R6 |
 | Global route | no overflow | 0; 0 on the RTL of c55af07; 0 on the RTL of 4dd9d2c with 40% of met1 held back (279 with 45% in R11) | d20f1c6 G15; b1d4b06 R6; 37972b6 G18; 35b9fea R11; 7525c70 R12 |
-| Detailed route | no violations | 0 router violations, 0 antenna nets; routing, DRC (KLayout, kit deck, density not checked) and LVS pass. On the RTL of c55af07, 0 router violations and 0 antenna nets at the flow's detailed route and after the ECO's route; its DRC and LVS have not reported. On the RTL of 4dd9d2c, 0 router violations and 0 antenna nets at the flow's detailed route; its ECO route ended with 0 router violations after 31 passes; its first antenna round had 81 after 16 passes and had not ended | b1d4b06 R6; 37972b6 and 964c48c R10; 7525c70 R12 |
+| Detailed route | no violations | 0 router violations, 0 antenna nets; routing, DRC (KLayout, kit deck, density not checked) and LVS pass. On the RTL of c55af07, 0 router violations and 0 antenna nets at the flow's detailed route and after the ECO's route; its DRC and LVS have not reported. On the RTL of 4dd9d2c, 0 router violations and 0 antenna nets at the flow's detailed route; its ECO route and three antenna rounds ended with 0 router violations and 0 antenna nets; DRC and LVS have not run on it | b1d4b06 R6; 37972b6 and 964c48c R10; 7525c70 R12 |
 | Starting utilization | 46% | 46.2% on the frozen core of 4,721.90 x 1,180.48 um (die 4,743.66 x 1,202.24 um) | b1d4b06 R6 |
 | Placed cells | about 38,000 (statement of work); about 95,000, within 10%, in the corrected plan and the specification's limits | 98,575 as placed (the targets check of e63c73d on R6's databases); 106,784 on the final database by sign-off's count, 4,323 of them antenna diodes. R6's own targets check, which then counted the final database, failed | e63c73d on b1d4b06 R6 |
 | Scan chains | 8 | 8, each shifting 256 bits through on the final netlist | b1d4b06 R6 |
@@ -67,9 +67,9 @@ earlier dirty pass of baf2601.
 
 ## Release
 
-No release has been made, and 1.0 is not released. The present RTL (4dd9d2c) has not been laid
-out to sign-off, and the last finished layout, R10, is of the RTL before the repair of the reset
-handshake and failed sign-off. The release is to come from a clean checkout's
+No release has been made, and 1.0 is not released. The present RTL (4dd9d2c) has been laid
+out to GDS (R12) but not signed off, and the last layout that reached sign-off, R10, is of the
+RTL before the repair of the reset handshake and failed sign-off. The release is to come from a clean checkout's
 `make -j 3 signoff` that ends with every check passed and SIGNOFF PASS, followed by
 `signoff run signoff/caledonia_enc.toml --release`. Until then a user can rely on the interface
 specification and the integration notes for the present RTL, and on R6's figures in the table
