@@ -326,19 +326,30 @@ cases:
 	python3 -m model.generate_cases
 
 # The reset path alone (both reset synchronizers and the handshake) in Verilator, against the
-# handshake's rules; the bench prints RESET PATH PASS as its last line only when they hold.
+# handshake's rules, once with zero-delay synchronizers and once with the bench's model, in which
+# a bit that changes near an edge resolves either way. Each bench prints RESET PATH PASS as its
+# last line only when the rules hold.
 RESET_PATH_DIR := build/reset_path
-RESET_PATH_SOURCES := rtl/sync_2ff.sv rtl/reset_sync.sv rtl/reset_handshake.sv tb/reset_path_tb.sv
+RESET_PATH_SOURCES := rtl/reset_sync.sv rtl/reset_handshake.sv tb/reset_path_tb.sv
 RESET_PATH_CASES ?= 3000
+RESET_PATH_BURSTS ?= 2000
 
 reset-path-test:
 	@rm -rf $(RESET_PATH_DIR); mkdir -p $(RESET_PATH_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module reset_path_tb \
-		-Mdir $(RESET_PATH_DIR)/obj -o sim $(RESET_PATH_SOURCES) > $(RESET_PATH_DIR)/build.log 2>&1 \
-		|| { tail -n 20 $(RESET_PATH_DIR)/build.log; exit 1; }
-	$(RESET_PATH_DIR)/obj/sim +random_cases=$(RESET_PATH_CASES) > $(RESET_PATH_DIR)/sim.log 2>&1; \
-		status=$$?; grep -v '^- ' $(RESET_PATH_DIR)/sim.log | tail -n 12; \
-		test $$status -eq 0 && test "$$(grep -v '^- ' $(RESET_PATH_DIR)/sim.log | tail -n 1)" = "RESET PATH PASS"
+	@status=0; \
+	for sync in rtl/sync_2ff.sv tb/sync_2ff_model.sv; do \
+		name=$$(basename $$sync .sv); \
+		echo "reset path with $$sync"; \
+		verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module reset_path_tb \
+			-Mdir $(RESET_PATH_DIR)/$$name -o sim $$sync $(RESET_PATH_SOURCES) > $(RESET_PATH_DIR)/$$name.build.log 2>&1 \
+			|| { tail -n 20 $(RESET_PATH_DIR)/$$name.build.log; exit 1; }; \
+		$(RESET_PATH_DIR)/$$name/sim +random_cases=$(RESET_PATH_CASES) +burst_cases=$(RESET_PATH_BURSTS) \
+			+verilator+seed+7 > $(RESET_PATH_DIR)/$$name.log 2>&1; \
+		run=$$?; grep -v '^- ' $(RESET_PATH_DIR)/$$name.log | tail -n 12; \
+		test $$run -eq 0 && test "$$(grep -v '^- ' $(RESET_PATH_DIR)/$$name.log | tail -n 1)" = "RESET PATH PASS" \
+			|| status=1; \
+	done; \
+	exit $$status
 
 ci-function: model-tests reset-path-test
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function

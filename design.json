@@ -69,6 +69,7 @@
       "+test=reset_core",
       "+test=reset_out",
       "+test=reset_slow",
+      "+test=reset_burst",
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -72,7 +72,7 @@ lappend regions [create_placement_region palette $palette $left [expr {[$core yM
 # the whole block's wire length grew by 40%.
 lassign [region_cells {u_enc_out.* u_output_fifo.read_* u_output_fifo.u_write_pointer_sync.* \
     u_out_reset.* u_reset_handshake.read_* u_reset_handshake.u_request_sync.* \
-    u_reset_handshake.u_reset_ack_sync.*}] output output_area
+    u_reset_handshake.u_echo_sync.*}] output output_area
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 set half [expr {round($::env(STREAM_PIN_SPAN) / 2.0 * $dbu)}]
 set height [expr {round($output_area / $::env(OUTPUT_REGION_FILL) / (2 * $half))}]

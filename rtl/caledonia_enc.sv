@@ -27,6 +27,7 @@ module caledonia_enc #(
     logic core_rst_n_sync;
     logic datapath_rst_n;
     logic out_rst_n_sync;
+    logic out_rst_core_n;
     logic fifo_read_rst_n;
     logic fifo_write_rst_n;
     logic fifo_write_open;
@@ -168,11 +169,19 @@ module caledonia_enc #(
         .rst_out_n (out_rst_n_sync)
     );
 
+    reset_sync u_core_out_reset (
+        .clk       (core_clk),
+        .rst_in_n  (out_rst_n),
+        .test_mode (test_mode),
+        .rst_out_n (out_rst_core_n)
+    );
+
     reset_handshake u_reset_handshake (
         .core_clk         (core_clk),
         .core_rst_n       (core_rst_n_sync),
         .out_clk          (out_clk),
         .out_rst_n        (out_rst_n_sync),
+        .out_rst_core_n   (out_rst_core_n),
         .test_mode        (test_mode),
         .both_rst_n       (both_rst_n),
         .datapath_rst_n   (datapath_rst_n),

@@ -284,6 +284,9 @@ module caledonia_enc_tb;
         // the interface allows ("either clock may run slower")
         if ($value$plusargs("test=%s", test) && test == "reset_slow")
             core_period = 25.0;
+        // the burst test runs core_clk at 25 MHz, 2.5 out_clk periods
+        if ($value$plusargs("test=%s", test) && test == "reset_burst")
+            core_period = 40.0;
         high = $rtoi(core_period * 500.0 + 0.5) / 1000.0;
         low = core_period - high;
         forever begin
@@ -590,6 +593,24 @@ module caledonia_enc_tb;
         last_beat_ns = $realtime;
     endtask
 
+    // Beats of the burst test, which gives one fill at a time and expects exactly its beat
+    bit          burst_test = 1'b0;
+    bit          fill_expected = 1'b0;
+    bit          fill_taken = 1'b0;
+    logic [23:0] fill_color;
+
+    task automatic take_burst_beat();
+        if (!fill_expected)
+            fail($sformatf("beat offered with no rectangle given since the output resets: enc_tdata 0x%016x, enc_tkeep 0x%02x, enc_tlast %b, enc_tuser %b",
+                           enc_tdata, enc_tkeep, enc_tlast, enc_tuser));
+        else if (enc_tdata !== {32'h0, fill_color[7:0], fill_color[15:8], fill_color[23:16], 8'h80}
+                 || enc_tkeep !== 8'h0f || enc_tlast !== 1'b1 || enc_tuser !== 1'b0)
+            fail($sformatf("fill beat: enc_tdata 0x%016x, enc_tkeep 0x%02x, enc_tlast %b, enc_tuser %b",
+                           enc_tdata, enc_tkeep, enc_tlast, enc_tuser));
+        fill_expected = 1'b0;
+        fill_taken = 1'b1;
+    endtask
+
     always @(posedge out_clk) begin : output_monitor
         bit in_reset;
 
@@ -636,7 +657,10 @@ module caledonia_enc_tb;
                 if (enc_tready) begin
                     beat_offered = 1'b0;
                     last_progress = core_cycle;
-                    take_beat();
+                    if (burst_test)
+                        take_burst_beat();
+                    else
+                        take_beat();
                 end else begin
                     held_valid = 1'b1;
                     held_data = enc_tdata;
@@ -1485,6 +1509,82 @@ module caledonia_enc_tb;
         idle(20);
     endtask
 
+    // Bursts of three to five short output resets, each within twelve out_clk cycles of the one
+    // before, at core_clk 25 MHz against out_clk 62.5 MHz. Each burst follows a one-pixel fill
+    // that has been sent whole and taken, and no beat may come out after it until the next fill
+    // is given, which must come out whole. The first trials take the pulse times and widths of
+    // a case in which the FIFO's read side once let go with the write pointer not cleared, with
+    // the burst's start stepped by 0.5 ns across the 80 ns in which both clocks' phases repeat;
+    // the others are random.
+    localparam int BurstTrials = 400;
+    localparam int SteppedBurstTrials = 160;
+
+    task automatic run_output_reset_bursts();
+        real         starts [$];
+        real         widths [$];
+        realtime     t0;
+        bit          taken;
+        int          waited;
+        int unsigned burst_random;
+
+        burst_random = 32'h2545_f491 ^ seed;
+        burst_test = 1'b1;
+        ready_percent = 100;
+        for (int trial = 0; trial < BurstTrials; trial++) begin
+            // a fill, sent whole and taken
+            fill_color = 24'h50_0000 | 24'(trial * 24'h0109);
+            fill_taken = 1'b0;
+            fill_expected = 1'b1;
+            offer(32'h1000_0000 | 32'(1 << 16) | 32'(1), taken);
+            offer({8'h00, fill_color}, taken);
+            pix_valid = 1'b0;
+            waited = 0;
+            while (!fill_taken && waited < 400) begin
+                step();
+                waited++;
+            end
+            if (!fill_taken)
+                fail($sformatf("burst %0d: the fill before the burst did not come out", trial));
+            fill_expected = 1'b0;
+            idle(3);
+
+            // the burst
+            starts = {};
+            widths = {};
+            if (trial < SteppedBurstTrials) begin
+                starts = {0.0, 36.6, 142.9, 160.8, 288.4};
+                widths = {0.77, 0.19, 0.85, 0.20, 0.30};
+                #(0.5 * trial);
+            end else begin
+                automatic int  count = 3 + int'(burst_random % 3);
+                automatic real start = 0.0;
+                for (int i = 0; i < count; i++) begin
+                    void'(chance(burst_random, 50));
+                    starts.push_back(start);
+                    widths.push_back(chance(burst_random, 80) ? 0.2 + 0.01 * (burst_random % 80)
+                                                              : 1.0 + 0.01 * (burst_random % 3000));
+                    start += 0.01 * (burst_random % 19200) + widths[i];
+                end
+            end
+            t0 = $realtime;
+            foreach (starts[i]) begin
+                #(t0 + starts[i] - $realtime);
+                out_rst_n = 1'b0;
+                #(widths[i]);
+                out_rst_n = 1'b1;
+            end
+            last_progress = core_cycle;
+
+            // no beat until the next fill, and the data path released within the bound
+            idle(ready_cycles() + 100);
+            if (pix_ready !== 1'b1)
+                fail($sformatf("burst %0d: pix_ready low %0d core_clk cycles after the burst", trial, ready_cycles() + 100));
+        end
+        $display("output reset bursts: %0d bursts at core_clk %.3f ns", BurstTrials, core_period);
+        burst_test = 1'b0;
+        idle(20);
+    endtask
+
     task automatic run_probe_resets();
         ready_percent = 0;
         idle(20);
@@ -1538,7 +1638,7 @@ module caledonia_enc_tb;
                 ready_percent = 75;
             end
             "reset_core", "reset_out": case_name = test_name;
-            "reset_slow": case_name = "reset_out";
+            "reset_slow", "reset_burst": case_name = "reset_out";
             default: ;
         endcase
         $display("test %s, case %s, seed %0d, core_clk %.3f ns, out_clk %.1f ns",
@@ -1548,7 +1648,7 @@ module caledonia_enc_tb;
             $finish;
         end
 
-        if (test_name inside {"reset_core", "reset_out", "reset_slow"}) begin
+        if (test_name inside {"reset_core", "reset_out", "reset_slow", "reset_burst"}) begin
             load_case(0, {case_name, ".p1"});
             load_case(1, {case_name, ".p2"});
         end else begin
@@ -1574,6 +1674,7 @@ module caledonia_enc_tb;
             end
             "reset_out": run_reset(1'b0);
             "reset_slow": run_double_output_resets();
+            "reset_burst": run_output_reset_bursts();
             default: run_single(1'b0);
         endcase
 

@@ -1,5 +1,5 @@
-// Bench of the reset path alone, as the top level connects it: both reset synchronizers and
-// the reset handshake, outside test mode. It drives the reset pins and both clocks and judges
+// Bench of the reset path alone, as the top level connects it: the three reset synchronizers
+// and the reset handshake, outside test mode. It drives the reset pins and both clocks and judges
 // the four reset outputs against the design plan's rules for the handshake (section Clocks,
 // resets and modes) and the interface specification's bounds (section Resets):
 //   - the data path is held again only after a reset pin has been asserted since its release,
@@ -11,10 +11,14 @@
 //   - after the later reset ends, the data path and the read side are released within fourteen
 //     out_clk and eighteen core_clk cycles counted together, and stay so until the next reset
 // Cases: the case of the design review's second review of the handshake (case 1) at its stated
-// times, sweeps of a second output reset across the first one's handshake at core_clk 40 MHz
-// and 33 MHz against out_clk 62.5 MHz and at the nominal clocks, and random cases of both
-// resets at random clock periods (core_clk from 13.333 ns to 3.2 out_clk periods) and phases.
-// It prints RESET PATH PASS or RESET PATH FAIL as its last line.
+// times, three output resets in quick succession at core_clk 20.45 MHz at their stated times,
+// sweeps of a second output reset across the first one's handshake at core_clk 40 MHz and
+// 33 MHz against out_clk 62.5 MHz and at the nominal clocks, random bursts of three to five
+// output resets within twelve out_clk cycles at core_clk periods of 1.2 to 5 out_clk periods,
+// and random cases of both resets at random clock periods (core_clk from 13.333 ns to 3.2
+// out_clk periods) and phases. Built with the synchronizer model of tb/sync_2ff_model.sv, a bit
+// that changes near an edge resolves either way. It prints RESET PATH PASS or RESET PATH FAIL
+// as its last line.
 `timescale 1ns/1ps
 
 module reset_path_tb;
@@ -25,6 +29,7 @@ module reset_path_tb;
     logic out_rst_n = 1'b0;
     logic core_rst_n_sync;
     logic out_rst_n_sync;
+    logic out_rst_core_n;
     logic datapath_rst_n;
     logic fifo_write_rst_n;
     logic fifo_write_open;
@@ -44,11 +49,19 @@ module reset_path_tb;
         .rst_out_n (out_rst_n_sync)
     );
 
+    reset_sync u_core_out_reset (
+        .clk       (core_clk),
+        .rst_in_n  (out_rst_n),
+        .test_mode (1'b0),
+        .rst_out_n (out_rst_core_n)
+    );
+
     reset_handshake u_reset_handshake (
         .core_clk         (core_clk),
         .core_rst_n       (core_rst_n_sync),
         .out_clk          (out_clk),
         .out_rst_n        (out_rst_n_sync),
+        .out_rst_core_n   (out_rst_core_n),
         .test_mode        (1'b0),
         .both_rst_n       (core_rst_n && out_rst_n),
         .datapath_rst_n   (datapath_rst_n),
@@ -310,10 +323,13 @@ module reset_path_tb;
     initial begin : main
         pulse_t pulses[$];
         int     random_cases;
+        int     burst_cases;
         string  only;
 
         if (!$value$plusargs("random_cases=%d", random_cases))
             random_cases = 3000;
+        if (!$value$plusargs("burst_cases=%d", burst_cases))
+            burst_cases = 2000;
         if (!$value$plusargs("only=%s", only))
             only = "";
 
@@ -345,6 +361,14 @@ module reset_path_tb;
         run_case("review case", 25.0, 16.0, 25.0 - 1.86, 5.26, pulses);
         count_case();
 
+        // Three output resets in quick succession: core_clk 48.891 ns with rising edges at
+        // t0 + 9.879 ns + k x 48.891 ns, out_clk 16 ns with rising edges at t0 + 12.2 ns +
+        // k x 16 ns, out_rst_n low for 0.29 ns from t0, 0.57 ns from t0 + 144.83 ns and 0.94 ns
+        // from t0 + 312.52 ns
+        pulses = {pulse(1'b1, 0.0, 0.29), pulse(1'b1, 144.83, 0.57), pulse(1'b1, 312.52, 0.94)};
+        run_case("three output resets", 48.891, 16.0, 9.879, 12.2, pulses);
+        count_case();
+
         // Sweeps of a second output reset across the first one's handshake
         if (only != "review") begin
             for (int j = 0; j < 3; j++) begin
@@ -356,6 +380,24 @@ module reset_path_tb;
                              core_p, 16.0, uniform(0.0, core_p), uniform(0.0, 16.0), pulses);
                     count_case();
                 end
+            end
+
+            // Bursts of output resets: three to five pulses, each within twelve out_clk cycles
+            // of the one before, most of them shorter than a clock period
+            for (int n = 0; n < burst_cases; n++) begin
+                automatic real out_p = uniform(16.0, 20.0);
+                automatic real core_p = out_p * uniform(1.2, 5.0);
+                automatic int  count = 3 + (seed >> 9) % 3;
+                automatic real start = 0.0;
+                pulses = {};
+                for (int i = 0; i < count; i++) begin
+                    pulses.push_back(pulse(1'b1, start,
+                                           uniform(0.0, 1.0) < 0.8 ? uniform(0.2, 1.0) : uniform(1.0, 2.0 * out_p)));
+                    start += uniform(0.0, 12.0 * out_p);
+                end
+                run_case($sformatf("burst %0d, core %.3f ns, out %.3f ns", n, core_p, out_p),
+                         core_p, out_p, uniform(0.0, core_p), uniform(0.0, out_p), pulses);
+                count_case();
             end
 
             // Random cases: up to three pulses of either reset, short or long
