@@ -60,7 +60,7 @@ set_false_path -hold -from $resets
 
 # clock domain crossings
 # The only paths between the clocks are the output FIFO's Gray pointers and the reset
-# handshake's request, echo and read state bits into sync_2ff, and the FIFO words that the
+# handshake's request, echo and read_held bits into sync_2ff, and the FIFO words that the
 # pointers qualify. Each is bounded to one core period, so a word has settled before its pointer can be
 # seen, and hold is left unchecked.
 set_max_delay 13.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks out_clk]

@@ -180,7 +180,7 @@ proc grouped_commands {commands} {
 
 set reasons {
     resets "Both resets are asserted asynchronously and released through reset_sync in each domain, or\n# directly in test mode. The pins are bounded to one core period and hold is not checked."
-    crossings "The only paths between the clocks are the output FIFO's Gray pointers and the reset handshake's\n# request, echo and read state bits into sync_2ff, and the FIFO words that the pointers qualify, each bounded\n# to one core period with hold unchecked."
+    crossings "The only paths between the clocks are the output FIFO's Gray pointers and the reset handshake's\n# request, echo and read_held bits into sync_2ff, and the FIFO words that the pointers qualify, each bounded\n# to one core period with hold unchecked."
 }
 set sdc [open $views/$name.sdc w]
 puts $sdc "# $design in $mode mode at its ports, for the views at $corner"

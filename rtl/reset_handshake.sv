@@ -1,9 +1,9 @@
 // Reset requests between the core and output domains. Either reset holds the core data path
-// and clears both output FIFO pointers. The output side steps {read_held, read_armed} through
-// 00, 10, 11 and 01, and the core echoes each state that it has seen one edge later, once it
-// has acted on it. The output side takes a step only when the echo matches its present state,
-// and the read side lets go (11 to 01) only on an echo of 11, which the core gives with the
-// write pointer held clear since it saw 10.
+// and clears both output FIFO pointers. The output side holds its read side (read_held) on an
+// output reset or on the core's request, and lets it go once it sees the core's echo of the
+// held state. The core clears the write pointer and holds the data path while it sees the read
+// side held, so an echo of held says that the pointer is clear and stays clear until the core
+// sees the read side running again.
 module reset_handshake (
     input  logic core_clk,
     input  logic core_rst_n,
@@ -23,34 +23,30 @@ module reset_handshake (
     logic flush_request;
     logic write_cleared;
     logic held_echo;
-    logic armed_echo;
     logic datapath_held;
     logic read_held_seen;
-    logic read_armed_seen;
     logic pending_next;
 
     logic read_held;
-    logic read_armed;
     logic request_seen;
     logic held_echo_seen;
-    logic armed_echo_seen;
-    logic echo_matches;
 
     // Core side
     // An output reset, through its own synchronizer on core_clk, sets the core's view of the
-    // read state to 10 and its echo to 00 at once, so no echo of a state from before the reset
-    // is left on its way to the output side. A core reset leaves the view, the echo and the
-    // write pointer's clear alone, and only holds the data path with a request pending. A
-    // handshake that the core sees holding the read side takes that request, since it emptied
-    // the FIFO and no word has gone in since.
+    // read side to held and clears the echo at once. Every echo that the output side sees after
+    // the reset is then made from a view taken after it, and the core never runs the data path
+    // on a view of the read side running from before it. A core reset leaves the view, the
+    // echo and write_cleared alone, and only holds the data path with a request pending. The
+    // first handshake that the core sees holding the read side takes that request, since it
+    // emptied the FIFO and no word has gone in since.
     sync_2ff #(
-        .WIDTH       (2),
-        .RESET_VALUE (2'b10)
+        .WIDTH       (1),
+        .RESET_VALUE (1'b1)
     ) u_read_state_sync (
         .clk      (core_clk),
         .rst_n    (out_rst_core_n),
-        .data_in  ({read_held, read_armed}),
-        .data_out ({read_held_seen, read_armed_seen})
+        .data_in  (read_held),
+        .data_out (read_held_seen)
     );
 
     assign pending_next = reset_pending && !read_held_seen;
@@ -61,13 +57,10 @@ module reset_handshake (
     end
 
     always_ff @(posedge core_clk or negedge out_rst_core_n) begin
-        if (!out_rst_core_n) begin
+        if (!out_rst_core_n)
             held_echo <= 1'b0;
-            armed_echo <= 1'b0;
-        end else begin
+        else
             held_echo <= read_held_seen;
-            armed_echo <= read_armed_seen;
-        end
     end
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -83,8 +76,6 @@ module reset_handshake (
     assign fifo_write_open = !datapath_held;
 
     // Output side
-    // An output reset forces 10, and the echo's synchronizer resets to 00, which matches no
-    // held state.
     sync_2ff #(
         .WIDTH (1)
     ) u_request_sync (
@@ -95,24 +86,19 @@ module reset_handshake (
     );
 
     sync_2ff #(
-        .WIDTH (2)
+        .WIDTH (1)
     ) u_echo_sync (
         .clk      (out_clk),
         .rst_n    (out_rst_n),
-        .data_in  ({held_echo, armed_echo}),
-        .data_out ({held_echo_seen, armed_echo_seen})
+        .data_in  (held_echo),
+        .data_out (held_echo_seen)
     );
 
-    assign echo_matches = {held_echo_seen, armed_echo_seen} == {read_held, read_armed};
-
     always_ff @(posedge out_clk or negedge out_rst_n) begin
-        if (!out_rst_n) begin
+        if (!out_rst_n)
             read_held <= 1'b1;
-            read_armed <= 1'b0;
-        end else begin
-            read_held <= read_held ? !(read_armed && echo_matches) : !read_armed && request_seen;
-            read_armed <= read_armed ? read_held || !echo_matches : read_held && echo_matches;
-        end
+        else
+            read_held <= read_held ? !held_echo_seen : request_seen;
     end
 
     // In test mode the pins act on the registers directly, so scan controls them

@@ -86,14 +86,11 @@ write pointer's Gray register after the synchronizer input it drives"""
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset_handshake.flush_request", "u_reset_handshake.held_echo", "u_reset_handshake.armed_echo",
-        "u_reset_handshake.read_held", "u_reset_handshake.read_armed"]
+from = ["u_reset_handshake.flush_request", "u_reset_handshake.held_echo", "u_reset_handshake.read_held"]
 to = ["u_reset_handshake.u_request_sync.stage1", "u_reset_handshake.u_echo_sync.stage1",
       "u_reset_handshake.u_read_state_sync.stage1"]
-reason = """reset handshake between the domains: the core's request and its echo of the read \
-state, and the output side's two read state bits, each through sync_2ff into the other clock. \
-The read state and the echo change one bit at a time, and an output reset resets the \
-synchronizers on both sides when it forces them"""
+reason = """reset handshake between the domains: the core's request and its echo of the held read \
+side, and the output side's read_held, each a single bit through sync_2ff into the other clock"""
 
 [[crossing]]
 scheme = "qualified"

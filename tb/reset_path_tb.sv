@@ -5,7 +5,9 @@
 //   - the data path is held again only after a reset pin has been asserted since its release,
 //     or in the four core_clk cycles before it
 //   - the write pointer is cleared only while the read side is held
-//   - the read side lets go only while the write pointer is clear
+//   - the read side lets go only while the write pointer is clear, and after an output reset
+//     only once a core_clk edge has seen the pointer held clear with the read side held
+//   - the data path leaves reset only while the read side runs
 //   - the FIFO's write side is open while its read side is held only in the four core_clk
 //     cycles after an output reset's assertion, and the data path is held by then
 //   - after the later reset ends, the data path and the read side are released within fourteen
@@ -123,6 +125,13 @@ module reset_path_tb;
             released_once = 1'b1;
         end
 
+    // the data path leaves reset only while the FIFO's read side runs
+    always @(posedge datapath_rst_n) begin
+        #0.001;
+        if (fifo_read_rst_n !== 1'b1)
+            fail("the data path leaves reset while the read side is held");
+    end
+
     always @(negedge datapath_rst_n) begin
         #0.001;
         if (!pin_reset_since_release && core_rst_n === 1'b1 && out_rst_n === 1'b1)
@@ -135,10 +144,25 @@ module reset_path_tb;
             fail("the write pointer is cleared while the read side runs");
     end
 
+    // After an output reset the write pointer must be held clear at a core_clk edge before the
+    // read side lets go, so that the core has acted on the reset
+    bit cleared_since_out_reset = 1'b1;
+
+    always @(negedge out_rst_n)
+        cleared_since_out_reset = 1'b0;
+
+    always @(posedge core_clk) begin
+        #0.0005;
+        if (fifo_write_rst_n === 1'b0 && fifo_read_rst_n === 1'b0)
+            cleared_since_out_reset = 1'b1;
+    end
+
     always @(posedge fifo_read_rst_n) begin
         #0.001;
         if (fifo_write_rst_n !== 1'b0)
             fail("the read side lets go while the write pointer is not held clear");
+        if (!cleared_since_out_reset)
+            fail("the read side lets go with no core_clk edge since the latest output reset at which the write pointer was held clear");
     end
 
     // an edge at the assertion's own time is not counted
