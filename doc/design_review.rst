@@ -152,12 +152,11 @@ Second review
      - A core reset alone can send a stale FIFO word as a good packet when the pointer
        synchronizer resolves before the reset request
      - high
-     - Both FIFO pointers are cleared in a four-phase reset handshake, the write pointer only
-       while the read side is held, and the read side lets go only after the write pointer is
-       clear
+     - Both FIFO pointers are cleared in a reset handshake, the write pointer only while the
+       read side is held, and the read side lets go only after the write pointer is clear
      - ``reset_core`` shows the outcome, and an assertion holds the read side to ``out_clk``
-       edges in every run; the race itself does not appear in RTL simulation and rests on the
-       handshake's structure
+       edges in every run; the reset path bench checks the handshake's rules with
+       synchronizers that resolve either way
    * - 6
      - The half-cycle match loop is closed with an ideal 50% duty cycle
      - medium
@@ -256,14 +255,15 @@ in which a bit changing near an edge could resolve either way. The RTL was not r
      - The plan did not say when ``read_armed`` falls, and a state that waited for the
        request to fall before clearing it would deadlock
      - medium
-     - ``read_armed`` falls at the next ``out_clk`` edge after ``read_held``, whatever the
-       request; stated in the plan
+     - ``read_armed`` fell at the next ``out_clk`` edge after ``read_held``, whatever the
+       request; the handshake of 79b84da has no such state (third review)
      - ``reset_core`` (double resets)
    * - 5
      - An output reset from answer 01 changes both answer bits at once
      - low
-     - The core can read 00 or 11 for one cycle, and neither makes it act; stated in the plan
-     - by the structure
+     - The handshake of 79b84da sends one bit each way, and an output reset resets the core's
+       view of it at the same moment (third review)
+     - by the structure; the reset path bench with its synchronizer model
    * - 6
      - An output reset resets the read pointer at once while the core may still write
      - low
@@ -286,7 +286,7 @@ in which a bit changing near an edge could resolve either way. The RTL was not r
 The final form (c2fb509) was reviewed again in the same way, against the same documents and the
 handshake's RTL, with an event-level model that swept both clock periods as well as phases.
 Case 1 is repaired and tested. Case 2 is answered by a stated limit in the interface
-specification. Cases 3 and 4 are open.
+specification, and case 3 by the specification's bound as it now reads. Case 4 is open.
 
 .. list-table::
    :header-rows: 1
@@ -304,10 +304,11 @@ specification. Cases 3 and 4 are open.
        has already dropped, the core takes stale answers, ``write_cleared`` rises while the
        read side runs, and ``pix_ready`` rises and falls again with no reset, so a word is lost
      - high
-     - The output side has the core acknowledge every output reset before it answers again
-       (``read_fresh``, ``read_ack_wait`` and the core's ``reset_ack``), and the core keeps its
-       request low meanwhile, so each answer that it takes was made for a request raised after
-       the latest output reset; the data path is held while the core sees the read side held
+     - The output side lets the read side go only on the core's echo of the held state, and
+       an output reset sets the core's view to held and clears its echo at once, so the core
+       acts only on views from after the latest output reset and the output side only on an
+       echo made after it (third review, case 1); the data path is held while the core sees the
+       read side held
      - ``make reset-path-test`` (the reset path alone: this case at its stated times, sweeps of
        a second output reset across the first one's handshake at ``core_clk`` 40, 33 and 75 MHz,
        and 3,000 random cases of both resets at random clocks); on the RTL before the repair
@@ -332,7 +333,9 @@ specification. Cases 3 and 4 are open.
        cycles (77.33 ns); not visible at the ports, since the FIFO is empty and the data path
        held
      - low
-     - open: the bound must allow for a handshake under way
+     - The interface specification (section Resets) counts the bound from the core seeing a
+       handshake under way let the read side go, and a handshake that the core still sees
+       holding the read side when its reset ends takes the reset's place
      - not tested
    * - 4
      - Every handshake of a core reset resets the read pointer while the core's synchronizer of
@@ -340,4 +343,52 @@ specification. Cases 3 and 4 are open.
        cleared before any write, but the plan states the exception for output resets only
      - low
      - open: state it in the plan
+     - not tested
+
+The form of 4dd9d2c failed in simulation of the reset path with bursts of output resets (case 1
+of the third review, below), and the handshake was rebuilt (79b84da). The third review took a
+first rebuilt form (c199e38) against the plan, the interface specification and its RTL, with a
+bench of the handshake, the FIFO and the reset synchronizers that carries sequence numbers
+through the FIFO, run on about 380,000 cases with synchronizer bits and reset releases near an
+edge resolving either way. It found no stale or lost beat and the two cases of the bound below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - With ``core_clk`` at 20.45 MHz and ``out_clk`` at 62.5 MHz, output resets of 0.29, 0.57
+       and 0.94 ns at 0, 144.83 and 312.52 ns: the core acknowledges and requests on views of
+       the read state from before the latest reset, the output side takes them for that
+       reset's, and the read side lets go with the write pointer never cleared after the first
+       reset; in the whole block the last beat of a packet already taken comes out again
+     - high
+     - One bit each way: the output side lets the read side go only on the core's echo of the
+       held state, the core clears the write pointer and holds the data path while it sees the
+       read side held, and an output reset sets the core's view to held and clears its echo at
+       once, through a reset synchronizer of its own on ``core_clk``
+     - ``make reset-path-test`` (this case at its stated times and 2,000 random bursts of three
+       to five output resets at ``core_clk`` 1.2 to 5 times ``out_clk``'s period, with
+       zero-delay synchronizers and with the bench's model); the bench's ``reset_burst``; on
+       the RTL of 4dd9d2c 168 and 176 of 5,603 cases fail and six bursts bring back a beat
+   * - 2
+     - A core reset that arrives just after the read side has let go, while the core still sees
+       it held, reaches the read side 91.0 ns after its assertion against 77.3 ns (up to 1.94
+       times the bound at slowed clocks); the FIFO is empty and the data path held
+     - medium
+     - The interface specification counts the bound from the core seeing the read side let go
+       when it sees a handshake under way at the assertion
+     - throwaway measurement in the reset path bench, not kept
+   * - 3
+     - A core reset 50 ps after the read side lets go, with the core's first stage taking the
+       old value, is taken by the handshake that has just ended, and the read side is not reset
+       again; the FIFO is empty and the data path was held and is released once
+     - medium
+     - The interface specification lets a handshake that the core still sees holding the read
+       side when the core reset ends take the reset's place
      - not tested

@@ -327,8 +327,8 @@ at the block's pin, after the level above's tree. The block is timed with the fa
 7.333 ns, the latest that the range allows, because the window SRAMs give their read data after
 the falling edge and the match loop ends at the next rising edge, so the shortest low phase
 binds. The only paths between the functional clocks are the output FIFO's pointers and the reset
-handshake's request and answer bits through ``sync_2ff``, and the FIFO words that the pointers
-qualify, each held to one core period, so the level above must not time the two clocks as
+handshake's request, echo and ``read_held`` bits through ``sync_2ff``, and the FIFO words that the
+pointers qualify, each held to one core period, so the level above must not time the two clocks as
 synchronous. In shift the tester runs both clocks in phase, and paths between them are timed.
 
 Each clock has its own tree inside the block. The insertion from the clock pin to the
@@ -356,8 +356,9 @@ Each domain has an active-low reset pin, asserted asynchronously and released th
 ``reset_sync`` two cycles of its clock after the pin rises. Both resets reach both domains, but
 each domain sees the other's reset only through a synchronized handshake, at its own clock
 edges. ``core_rst_n`` empties the FIFO's read side in the ``out_clk`` domain within one
-``core_clk`` cycle and four ``out_clk`` cycles, and ``out_rst_n`` resets the core's data path in
-the ``core_clk`` domain within four ``core_clk`` cycles. Until then the other domain's port goes
+``core_clk`` cycle and four ``out_clk`` cycles, counted from the end of a handshake under way if
+there is one, and ``out_rst_n`` resets the core's data path in the ``core_clk`` domain within four
+``core_clk`` cycles. Until then the other domain's port goes
 on as before, so ``pix_ready`` still falls only at a ``core_clk`` edge, and a word taken while
 it is high is counted by the parser. The data path leaves reset once both sides of the FIFO have
 been cleared, so the level above must keep both clocks running through a reset of either domain

@@ -296,11 +296,14 @@ reset, so ``pix_ready`` is low while the core or the data path is in reset, and 
 is low while the output side is in reset. A reset acts on its own domain at its assertion and
 ends two cycles of its clock after release. The other domain sees it only through a
 synchronized handshake, at one of its own clock edges. An output reset reaches the core's data
-path within four ``core_clk`` cycles of its assertion, and a core reset reaches the output FIFO's
-read side within one ``core_clk`` cycle and four ``out_clk`` cycles. Until then both ports go on
-as before. A word that the
-input takes while ``pix_ready`` is still high is counted by the parser, and beats that the FIFO
-holds are still offered on ``enc_*``.
+path within four ``core_clk`` cycles of its assertion. A core reset reaches the output FIFO's
+read side within one ``core_clk`` cycle and four ``out_clk`` cycles of its assertion, or, when
+the core sees a handshake under way at the assertion, of the core seeing that handshake let the
+read side go. If the core still sees the handshake holding the read side when the core reset
+ends, that handshake takes the reset's place, since it emptied the FIFO when it began and no
+word has gone in since. Until then both ports go on as before. A word that the input takes
+while ``pix_ready`` is still high is counted by the parser, and beats that the FIFO holds are
+still offered on ``enc_*``.
 
 =================================  =====================================================================
 Event                              Outcome

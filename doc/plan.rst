@@ -21,7 +21,7 @@ both          same       50 ns (20 MHz)       0.40 / 0.05 ns                    
 ============  =========  ===================  ================================  ===========
 
 The two functional clocks are asynchronous. The only crossings are the output FIFO's Gray
-pointers, the FIFO words they qualify, the reset handshake's request and answer bits, and the
+pointers, the FIFO words they qualify, the reset handshake's request, echo and ``read_held``, and the
 reset pins. Shift mode has ``scan_en`` and
 ``test_mode`` high. Capture is not a signed-off mode.
 
@@ -32,7 +32,7 @@ the shortest low phase.
 
 Each domain has an active-low reset, asserted asynchronously and released through
 ``reset_sync`` two edges later. In ``test_mode`` the synchronizer is bypassed so that the pin
-controls the registers. Five resets come out of the two pins:
+controls the registers. Six resets come out of the two pins:
 
 ==================  ========  =========================  =========================================
 Reset               Clock     Asserted by                Resets
@@ -42,35 +42,54 @@ datapath_rst_n      core_clk  core_rst_n or handshake    color counter, buffers,
                                                          engines, formatter
 fifo_write_rst_n    core_clk  handshake                  FIFO write pointer and its synchronizer
 out_rst_n_sync      out_clk   out_rst_n                  output stage
+out_rst_core_n      core_clk  out_rst_n                  the reset handshake's view of
+                                                         ``read_held`` and its echo
 fifo_read_rst_n     out_clk   out_rst_n or handshake     FIFO read side
 ==================  ========  =========================  =========================================
 
 A reset of one domain reaches the other only through ``reset_handshake``, so that no register
 changes between its own clock's edges except at its own reset, and the registers that sample it
-all see one value at an edge. The handshake has four phases. The core raises ``flush_request``
-when a core reset is pending and no handshake is under way, or whenever it sees the output side
-held without having seen a request (``read_held`` without ``read_armed``), which is how an
-output reset shows. The output side holds its FIFO read side in reset (``read_held``) and then
-marks that it has seen the request (``read_armed``). On that answer the core clears the FIFO
-write pointer (``write_cleared``) and drops the request, and the read side lets go once it sees
-the request gone. ``read_armed`` falls at the next ``out_clk`` edge, whatever the request.
+all see one value at an edge. The output side holds its FIFO read side in reset while
+``read_held`` is high. The core samples ``read_held`` through ``u_read_state_sync`` and acts on
+what it sees at each edge. While it sees the read side held, it clears the FIFO write pointer
+(``write_cleared``) and holds the data path, and when it sees the read side running it lets both
+go. At the same edge it echoes the held state that it has seen (``held_echo``). The output side
+lets the read side go once it sees that echo, which says that the write pointer has been
+cleared. The output side holds the read side again on an output reset or on the core's request
+(``flush_request``).
 
-An output reset makes the output side forget the request that it was answering, while the core
-may still hold an answer sampled before the reset or a request raised on an earlier one. So
-that each answer that the core takes was made for a request raised after the latest output
-reset, the output side has the core acknowledge every output reset before it answers again. The
-reset sets ``read_fresh`` (with ``read_held`` and without ``read_armed``). The output side waits
-until it sees the core's ``reset_ack`` low, whose synchronizer resets high so that only a low
-sampled after the reset counts, then sets ``read_ack_wait``, and clears ``read_fresh`` and then
-``read_ack_wait`` once it sees ``reset_ack`` high. While the core sees either flag it keeps its
-request and ``write_cleared`` low, and it raises ``reset_ack`` only while it sees
-``read_ack_wait`` and its own request is low. A ``reset_ack`` high that the output side sees
-after that low was therefore raised after the core had seen this reset, and every request that
-the output side answers afterwards was raised after the core saw the flags clear.
+A core reset holds the data path and leaves a request pending (``reset_pending``). The core
+raises ``flush_request`` while the request is pending and it sees the read side running, and the
+first handshake that it sees holding the read side once its reset has ended takes the request.
+That handshake may have begun before the core reset. It emptied the FIFO when it began, and the
+data path has been held since, so no word has gone in, and it serves the core reset as well. A
+core reset does not reset the core's view of ``read_held``, the echo or ``write_cleared``, so the
+core never forgets a handshake that the output side is still answering.
 
-The data path is held from a reset until the core has seen the read side let go with no reset
-pending, and the FIFO takes no word until then; it is also held whenever the core sees the read
-side held. ``pix_ready`` falls through its register's reset
+An output reset sets ``read_held`` and, through a third reset synchronizer on ``core_clk``
+(``u_core_out_reset``), sets the core's view of it to held and clears the echo at the same
+moment. The core therefore holds the data path and clears the write pointer at its next edge,
+and it never acts on a view from before the reset. Such a view could show the read side running
+and let the data path go for a cycle after the reset. The echo stays low until the core's copy
+of the reset ends, and the output side's synchronizer of it is reset with the output side, so
+the echo that lets the read side go was made after the reset, at an edge at which the write
+pointer was cleared.
+While the core sees the read side held it raises no request, so a request from before the reset
+cannot start another handshake.
+
+The write pointer is cleared only while the read side is held, because the core clears it only
+on seeing the read side held, and the output side lets go only after seeing the echo of that
+view. The core keeps the pointer clear until it sees the read side running. The read side
+therefore never sees the write pointer jump, and a stale FIFO entry can never look valid. Each
+signal that crosses is a single bit. The core raises a request only on seeing the read side
+running, and it drops ``held_echo`` at the same edge, so the output side can see the request at
+most one edge before it sees the echo fall. It takes the request into a hold at that edge and
+looks at the echo again only at the next one. An output reset also resets the read pointer at
+once while the core may still write for a cycle, but the write pointer is cleared at that
+cycle's edge, before the read side lets go.
+
+The data path is held from a reset until the core sees the read side running with no request
+pending, and the FIFO takes no word until then. ``pix_ready`` falls through its register's reset
 pin, one register and the data path's reset tree after a ``core_clk`` edge. The timer checks the
 tree's recovery and removal at every register but does not time a reset pin through to the
 port, so that path is held to the port budget by its structure alone, and it is not in the
@@ -79,28 +98,9 @@ register 4.18 ns after its launching register's clock at ss, against the 8.03 ns
 port's 5.3 ns output budget leaves, before that register's reset-to-output delay and the output
 buffer.
 
-A core reset resets only the data path and the pending request, not the handshake's own state
-(``flush_request``, ``write_cleared``). A handshake cut by a core reset would leave the output
-side answering a request that the core no longer remembered, and the core could take that late
-answer for one to a new request and let words into the FIFO just before the read side is reset
-again. Every power-up asserts ``out_rst_n`` too, and ``read_fresh`` clears the request,
-``write_cleared`` and ``reset_ack`` whatever their state, so the handshake starts from a known
-state once ``out_rst_n`` has spanned three ``core_clk`` edges. The core's synchronizer of the answer keeps running through
-a core reset for the same reason, so the core never reads a reset value as an answer.
-
-The write pointer is cleared only while the read side is held, and the read side lets go only
-after the pointer is clear, so the read side never sees it jump and a stale FIFO entry can
-never look valid, whichever synchronizer resolves first. The answer bits ``read_held`` and
-``read_armed`` step through 00, 10, 11 and 01 one bit at a time, and ``read_fresh`` and
-``read_ack_wait`` through 10, 11, 01 and 00 while ``read_held`` alone is high, except when
-``out_rst_n`` forces the reset state. The core can then read a mix of old and new bits for one
-cycle. A mix with ``read_held`` low stands for the release before the reset, and one with
-``read_held`` high comes while the reset already holds the read side, so a write pointer cleared
-on it is cleared while the read side is held; the core then sees ``read_fresh`` and drops its
-request. An output reset also resets the read
-pointer at once while the core may still write. The core's view of it can then be wrong for a
-few cycles, and it can overwrite words, but the data path is reset within four ``core_clk``
-cycles and the handshake clears everything written meanwhile before the read side lets go.
+Every power-up asserts ``out_rst_n`` too, which sets ``read_held`` and the core's view of it and
+clears the echo. ``write_cleared`` and ``flush_request`` follow from the core's view at its first
+edge, so the handshake starts from a known state once ``core_clk`` has had an edge in that reset.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~

@@ -28,6 +28,13 @@ Run                   What it covers
 ``reset_slow``        at ``core_clk`` 40 MHz, 64 pairs of 0.3 ns output resets, the second stepped
                       by 7.3 ns through the first one's handshake, each followed by a fill
                       rectangle that must come out whole within the bound on ``pix_ready``
+``reset_burst``       at ``core_clk`` 25 MHz, 400 bursts of three to five output resets, each within
+                      twelve ``out_clk`` cycles of the one before, each burst after a one-pixel fill
+                      that has been sent whole and taken. No beat may come out until the next fill
+                      is given, and ``pix_ready`` must be high 100 cycles after the bound. The
+                      first 160 bursts have five pulses of 0.77, 0.19, 0.85, 0.20 and 0.30 ns at
+                      0, 36.6, 142.9, 160.8 and 288.4 ns, their start stepped by 0.5 ns across
+                      the 80 ns in which both clocks' phases repeat, and the rest are random
 ``workload``          sustained screen-like content, engine rate on literal data and on data with
                       matches, write-back tails, concurrency, input stalls, and the stall bound of
                       hash probes on a checkerboard and on four colors of one hash (case
@@ -41,22 +48,33 @@ to change only at ``out_clk`` edges, apart from the output reset. The bound on `
 after a reset runs from the end of the later reset, also when no ``core_clk`` edge samples a
 short pulse.
 
-The reset path bench (``tb/reset_path_tb.sv``, ``make reset-path-test``, in CI) runs both reset
-synchronizers and the handshake alone, as the top level connects them, and checks the plan's
-rules on their four outputs: the data path is held again only after a reset pin has been
-asserted since its release or in the four ``core_clk`` cycles before it, the write pointer is
-cleared only while the read side is held, the read side lets go only while the write pointer
-is held clear, the FIFO's write side is open while its read side is held only in the four
-``core_clk`` cycles after an output reset's assertion, an output reset reaches the data path by
-the fourth ``core_clk`` edge, and the data path and both FIFO sides are released within
-fourteen ``out_clk`` and eighteen ``core_clk`` cycles of the later reset's end and stay so. Its
-cases are the design review's case 1 at its stated times, sweeps of a second output reset over
-the first one's handshake (200 steps of 2.37 ns at each of ``core_clk`` 25, 30 and 13.333 ns
-against ``out_clk`` 16 ns) and 3,000 random cases of one to three pulses of either reset, short
-or long, at ``core_clk`` from 13.333 ns to 51.2 ns and ``out_clk`` from 16 to 24 ns at random
-phases. On the RTL before the repair of the handshake the review's case fails and 40 of 3,602
-cases fail; on the repaired RTL all pass, 20,602 of 20,602 in a run with 20,000 random cases,
-whose longest release came at 81.6% of the bound.
+The reset path bench (``tb/reset_path_tb.sv``, ``make reset-path-test``, in CI) runs the three
+reset synchronizers and the handshake alone, as the top level connects them, and checks the
+plan's rules on their four outputs. The data path is held again only after a reset pin has been
+asserted since its release or in the four ``core_clk`` cycles before it, and it leaves reset only
+while the read side runs. The write pointer is cleared only while the read side is held. The
+read side lets go only while the write pointer is held clear, and after an output reset only
+once a ``core_clk`` edge has seen the pointer held clear with the read side held. The FIFO's
+write side is open while its read side is held only in the four ``core_clk`` cycles after an
+output reset's assertion, an output reset reaches the data path by the fourth ``core_clk`` edge,
+and the data path and both FIFO sides are released within fourteen ``out_clk`` and eighteen
+``core_clk`` cycles of the later reset's end and stay so.
+
+Its cases are the second review's case 1 at its stated times, the third review's case 1 (three
+output resets) at its stated times, sweeps of a second output reset over the first one's
+handshake (200 steps of 2.37 ns at each of ``core_clk`` 25, 30 and 13.333 ns against ``out_clk``
+16 ns), 2,000 random bursts of three to five output resets, each within twelve ``out_clk`` cycles
+of the one before, at ``core_clk`` periods of 1.2 to 5 times ``out_clk``'s, and 3,000 random
+cases of one to three pulses of either reset, short or long, at ``core_clk`` from 13.333 ns to
+51.2 ns and ``out_clk`` from 16 to 24 ns, all at random phases. It is built twice, once with
+``rtl/sync_2ff.sv`` and once with the bench's model ``tb/sync_2ff_model.sv``, in which a bit
+that changes less than 2 ns before a first-stage edge is taken as its old or its new value at
+random.
+
+On the RTL of 4dd9d2c, 168 of the 5,603 cases fail with zero-delay synchronizers and 176 with the
+model, the case of three output resets among them. On the present RTL all pass in both builds,
+and the longest release came at 46.6% of the bound. With any one term of the handshake removed,
+some cases fail.
 
 The engine rate is measured from the ports, since the bench cannot look inside the block. After
 the workload, a calibration pass sends rectangles one at a time. The first 65 hold literals only,
@@ -80,13 +98,10 @@ printed beside it (``engine_rate_fit_milli``), with the half-width of its 95% in
 Mutants
 -------
 
-The mutants check on the RTL of 4dd9d2c catches 25 of 30 drawn mutants, against the bar of 26,
-and 20 of 20 in control logic. The fifth survivor is the ``!read_ack_wait`` term of the reset
-handshake's ``read_armed`` stuck at 1, which no legal input reaches (known weaknesses). On the
-RTL of c55af07 the check caught 26 of 30 and 20 of 20. The mutant at ``deflate_engine.sv`` line 469 (bit 2 of ``group_length`` inverted) was
-proved equivalent in this draw, as in the run on the RTL of d10c7c1, and survived unproved in
-the run on the RTL of 7e83abc. The four other survivors are known from the earlier draws, and
-none can be reached by legal input:
+The mutants check on the RTL of 79b84da catches 26 of 30 drawn mutants, which meets the bar of
+26, and 20 of 20 in control logic. The mutant at ``deflate_engine.sv`` line 469 (bit 2 of
+``group_length`` inverted) was proved equivalent. The four survivors are known from the earlier
+draws, and none can be reached by legal input:
 
 - ``writeback_queue.sv`` line 91, engine 3: the wrong write matters only with about 74 bytes or
   more waiting in the queue, while the worst legal case found (random gradient rectangles of
@@ -109,23 +124,22 @@ none can be reached by legal input:
 Coverage
 --------
 
-Line and branch coverage is measured by the sign-off's coverage check over the eleven runs above
+Line and branch coverage is measured by the sign-off's coverage check over the twelve runs above
 (``signoff run signoff/caledonia_enc.toml --only coverage``, about a minute). A module counts once,
 however many instances it has.
 
 =========  ======  =======  ==============
 Measure    Target  Reached  Points
 =========  ======  =======  ==============
-Lines      90%     99.61%   1,522 of 1,528
-Branches   90%     99.08%   643 of 649
+Lines      90%     99.61%   1,518 of 1,524
+Branches   90%     99.23%   648 of 653
 =========  ======  =======  ==============
 
-The figures are those of the function checks on the RTL of 4dd9d2c. The points not reached are
+The figures are those of the function checks on the RTL of 79b84da. The points not reached are
 the default arms of the input parser's two state machines, which no state code reaches, one arm
-of the token grouping in ``deflate_engine.sv`` (line 441), two arms of the scheduler's start
-choice in ``rect_scheduler.sv`` (lines 234 and 282) and the arm of the formatter's step in
-``tight_formatter.sv`` line 202 in which it cannot issue. The bench needed no new stimulus for
-the target.
+of the token grouping in ``deflate_engine.sv`` (line 441) and two arms of the scheduler's start
+choice in ``rect_scheduler.sv`` (lines 234 and 282). The bench needed no new stimulus for the
+target.
 
 Four-state reset check
 ----------------------
@@ -224,32 +238,29 @@ Known weaknesses
   parser's synchronizer of the data-path reset. Capture is not a signed-off mode, and the
   interface specification (section Resets) requires such a pulse to span a rising edge of
   ``core_clk``.
-- The second review of the reset handshake (design review, section Reset handshake) found four
-  faults in the form of c2fb509. The high one, a word lost after an output reset when
-  ``core_clk`` runs no faster than ``out_clk``, is repaired: the output side has the core
-  acknowledge each output reset before it answers again. Two low ones are open and have no
-  test: a second core reset during a handshake reaches the read side later than the
-  specification's bound, and the plan does not state that a core reset's handshake resets the
-  read pointer while the core's synchronizer of it runs. The fourth, a rectangle lost at the
-  nominal clocks when a very short output reset lands just after the read side lets go, is a
-  stated limit of the interface specification and has no test.
+- The reviews of the reset handshake (design review, section Reset handshake) leave one low
+  case open without a test: the plan does not state that a core reset's handshake resets the
+  read pointer while the core's synchronizer of it runs. The bound on a core reset reaching the
+  read side as the interface specification now gives it (section Resets) has no test, and a
+  very short output reset just after the read side lets go at the nominal clocks is a stated
+  limit of the specification with no test.
 - The reset path bench (``make reset-path-test``) simulates the reset synchronizers and the
   handshake alone at random clock periods and phases with pulses of either reset, and the
-  bench's ``reset_core``, ``reset_out`` and ``reset_slow`` runs simulate the whole block at
-  ``core_clk`` 75 MHz and 40 MHz only. Overlapping resets of both domains at slowed clocks are
-  simulated only in the reset path bench, whose checks are the handshake's rules on its four
-  reset outputs, not the block's ports.
-- The reset handshake's synchronizers resolve in zero-delay simulation without metastability,
-  so the order in which its request and answer bits are seen across the clocks (second review,
-  case 5) is exercised only at the phases that the benches' resets happen to meet. The outcome
-  in other orders rests on the handshake's structure.
-- The mutants check draws ``reset_handshake.sv``'s ``!read_ack_wait`` term of ``read_armed``
-  stuck at 1, which no legal input reaches: ``read_ack_wait`` alone is high for one ``out_clk``
-  cycle after the output side has seen ``reset_ack`` high, and the core raises no request
-  while it sees ``read_ack_wait``, so ``read_armed`` cannot rise there. With the four known
-  survivors below it leaves 25 of 30 caught, under the bar of 26.
-- The four-state check passes on the final netlist of R6, with its chains stitched, and the
-  sign-off's gate-level simulation passed on the netlists of R5 and R6. Neither has run on a
-  netlist of the RTL with the reset handshake yet.
+  bench's ``reset_core``, ``reset_out``, ``reset_slow`` and ``reset_burst`` runs simulate the
+  whole block at ``core_clk`` 75, 40 and 25 MHz only. Overlapping resets of both domains at
+  slowed clocks are simulated only in the reset path bench, whose checks are the handshake's
+  rules on its four reset outputs, not the block's ports.
+- The whole-block bench resolves every synchronizer in zero delay. Only the reset path bench
+  takes a bit that changes near an edge as either value, and only for the first stage of
+  ``sync_2ff``. A reset synchronizer's release near an edge is not modelled.
+- A draw of the mutants check on an earlier revision of the handshake took ``test_mode`` stuck
+  at 1 in ``u_core_out_reset``, and no run caught it. The mutant bypasses the release
+  synchronizer of the core's copy of the output reset. In zero-delay simulation that only lets
+  the core echo the held state two ``core_clk`` edges sooner after an output reset, which the
+  specification does not bound from below, so no test at the ports can tell the two apart. The
+  same holds on the present RTL.
+- The four-state check passes on the synthesized netlist of the present RTL and on the final
+  netlists of R6 and R12, and the sign-off's gate-level simulation passed on the netlists of R5
+  and R6. Neither has run on a final netlist of the present RTL yet.
 - The crossings check judges structure only. Gray coding of the FIFO pointers and the
   stability of a FIFO word when it is read are not checked.
