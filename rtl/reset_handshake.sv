@@ -1,9 +1,9 @@
 // Reset requests between the core and output domains. Either reset holds the core data path
 // and clears both output FIFO pointers. The output side holds its read side (read_held) on an
 // output reset or on the core's request, and lets it go once it sees the core's echo of the
-// held state. The core clears the write pointer and holds the data path while it sees the read
-// side held, so an echo of held says that the pointer is clear and stays clear until the core
-// sees the read side running again.
+// held state. The core's view of read_held holds the write pointer clear, and the data path
+// held, while it shows the read side held, so an echo of held says that the pointer is clear
+// and stays clear until the core sees the read side running again.
 module reset_handshake (
     input  logic core_clk,
     input  logic core_rst_n,
@@ -21,7 +21,6 @@ module reset_handshake (
 
     logic reset_pending;
     logic flush_request;
-    logic write_cleared;
     logic held_echo;
     logic datapath_held;
     logic read_held_seen;
@@ -35,10 +34,10 @@ module reset_handshake (
     // An output reset, through its own synchronizer on core_clk, sets the core's view of the
     // read side to held and clears the echo at once. Every echo that the output side sees after
     // the reset is then made from a view taken after it, and the core never runs the data path
-    // on a view of the read side running from before it. A core reset leaves the view, the
-    // echo and write_cleared alone, and only holds the data path with a request pending. The
-    // first handshake that the core sees holding the read side takes that request, since it
-    // emptied the FIFO and no word has gone in since.
+    // on a view of the read side running from before it. A core reset leaves the view and the
+    // echo alone, and only holds the data path with a request pending. The first handshake that
+    // the core sees holding the read side takes that request, since the write pointer has been
+    // clear since and no word has gone in.
     sync_2ff #(
         .WIDTH       (1),
         .RESET_VALUE (1'b1)
@@ -51,10 +50,8 @@ module reset_handshake (
 
     assign pending_next = reset_pending && !read_held_seen;
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge core_clk)
         flush_request <= pending_next;
-        write_cleared <= read_held_seen;
-    end
 
     always_ff @(posedge core_clk or negedge out_rst_core_n) begin
         if (!out_rst_core_n)
@@ -76,11 +73,13 @@ module reset_handshake (
     assign fifo_write_open = !datapath_held;
 
     // Output side
+    // The request's synchronizer needs no reset, since read_held ignores it while it is held,
+    // and the core drops it before the echo can let the read side go.
     sync_2ff #(
         .WIDTH (1)
     ) u_request_sync (
         .clk      (out_clk),
-        .rst_n    (out_rst_n),
+        .rst_n    (1'b1),
         .data_in  (flush_request),
         .data_out (request_seen)
     );
@@ -103,7 +102,7 @@ module reset_handshake (
 
     // In test mode the pins act on the registers directly, so scan controls them
     assign datapath_rst_n = test_mode ? both_rst_n : !datapath_held;
-    assign fifo_write_rst_n = test_mode ? both_rst_n : !write_cleared;
+    assign fifo_write_rst_n = test_mode ? both_rst_n : !read_held_seen;
     assign fifo_read_rst_n = test_mode ? both_rst_n : !read_held;
 
 endmodule

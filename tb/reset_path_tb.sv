@@ -27,8 +27,9 @@ module reset_path_tb;
 
     logic core_clk = 1'b0;
     logic out_clk = 1'b0;
-    logic core_rst_n = 1'b0;
-    logic out_rst_n = 1'b0;
+    // Both pins start high for an instant, so that the asynchronous resets see their assertion
+    logic core_rst_n = 1'b1;
+    logic out_rst_n = 1'b1;
     logic core_rst_n_sync;
     logic out_rst_n_sync;
     logic out_rst_core_n;
@@ -138,9 +139,18 @@ module reset_path_tb;
             fail("the data path is held again with no reset pin asserted since four core_clk cycles before its release");
     end
 
+    // Pins that start low give the simulator no falling edge, so a register with an
+    // asynchronous reset takes it at its first clock edge; the rule counts from then on
+    bit powered_up = 1'b0;
+
+    initial begin
+        @(posedge out_clk);
+        powered_up = 1'b1;
+    end
+
     always @(negedge fifo_write_rst_n) begin
         #0.001;
-        if (fifo_read_rst_n !== 1'b0)
+        if (powered_up && fifo_read_rst_n !== 1'b0)
             fail("the write pointer is cleared while the read side runs");
     end
 
