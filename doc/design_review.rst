@@ -256,12 +256,12 @@ in which a bit changing near an edge could resolve either way. The RTL was not r
        request to fall before clearing it would deadlock
      - medium
      - ``read_armed`` fell at the next ``out_clk`` edge after ``read_held``, whatever the
-       request; the handshake of 79b84da has no such state (third review)
+       request; the present handshake has no such state (third review)
      - ``reset_core`` (double resets)
    * - 5
      - An output reset from answer 01 changes both answer bits at once
      - low
-     - The handshake of 79b84da sends one bit each way, and an output reset resets the core's
+     - The present handshake sends one bit each way, and an output reset resets the core's
        view of it at the same moment (third review)
      - by the structure; the reset path bench with its synchronizer model
    * - 6
@@ -346,7 +346,7 @@ specification, and case 3 by the specification's bound as it now reads. Case 4 i
      - not tested
 
 The form of 4dd9d2c failed in simulation of the reset path with bursts of output resets (case 1
-of the third review, below), and the handshake was rebuilt (79b84da). The third review took a
+of the third review, below), and the handshake was rebuilt (79b84da, cc64e2e). The third review took a
 first rebuilt form (c199e38) against the plan, the interface specification and its RTL, with a
 bench of the handshake, the FIFO and the reset synchronizers that carries sequence numbers
 through the FIFO, run on about 380,000 cases with synchronizer bits and reset releases near an
@@ -392,3 +392,30 @@ edge resolving either way. It found no stale or lost beat and the two cases of t
      - The interface specification lets a handshake that the core still sees holding the read
        side when the core reset ends take the reset's place
      - not tested
+
+The third review then took the one-bit form of 79b84da in the same way, with about 240,000
+cases that added clock stops, stretched periods and power-ups from random register contents. It
+found no failing case under the conditions that the interface allows. It found two terms that
+changed no outcome, ``write_cleared`` and the reset of the request's synchronizer, which
+cc64e2e removes, and the case below, which needs the core's flops to resolve either way outside
+a synchronizer. Its remarks on the documents are answered in the plan and the interface
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 4
+     - An output reset 12.5 ns after a ``core_clk`` edge (``core_clk`` 13.733 ns, ``out_clk``
+       27.878 ns) changes the core's view of the read side just before the next edge, at which
+       ``datapath_held`` can take the old view, so the data path runs for one cycle with the
+       read side held; no word counts, since the view holds the write pointer clear from the
+       reset on
+     - low
+     - None; the plan states the case
+     - not tested; the benches resolve either way only in synchronizer first stages

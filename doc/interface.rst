@@ -300,8 +300,9 @@ path within four ``core_clk`` cycles of its assertion. A core reset reaches the 
 read side within one ``core_clk`` cycle and four ``out_clk`` cycles of its assertion, or, when
 the core sees a handshake under way at the assertion, of the core seeing that handshake let the
 read side go. If the core still sees the handshake holding the read side when the core reset
-ends, that handshake takes the reset's place, since it emptied the FIFO when it began and no
-word has gone in since. Until then both ports go on as before. A word that the input takes
+ends, that handshake takes the reset's place, since the core's view of it has held the FIFO's
+write pointer clear and the data path in reset, so no word has gone in. Until then the other
+domain's port goes on as before. A word that the input takes
 while ``pix_ready`` is still high is counted by the parser, and beats that the FIFO holds are
 still offered on ``enc_*``.
 
@@ -309,8 +310,8 @@ still offered on ``enc_*``.
 Event                              Outcome
 =================================  =====================================================================
 ``core_rst_n`` alone               Every core register is reset, apart from the reset handshake's
-                                   own state and the output FIFO's write pointer, which the
-                                   handshake clears. Configuration returns to its reset
+                                   request, view and echo and the output FIFO's write pointer,
+                                   which the handshake clears. Configuration returns to its reset
                                    values and every stream has a reset waiting. Every rectangle not
                                    wholly sent when the reset reaches the FIFO's read side is lost,
                                    since the FIFO is emptied then. On ``enc_*``, a beat offered by

@@ -48,12 +48,11 @@ fifo_read_rst_n     out_clk   out_rst_n or handshake     FIFO read side
 ==================  ========  =========================  =========================================
 
 A reset of one domain reaches the other only through ``reset_handshake``, so that no register
-changes between its own clock's edges except at its own reset, and the registers that sample it
-all see one value at an edge. The output side holds its FIFO read side in reset while
-``read_held`` is high. The core samples ``read_held`` through ``u_read_state_sync`` and acts on
-what it sees at each edge. While it sees the read side held, it clears the FIFO write pointer
-(``write_cleared``) and holds the data path, and when it sees the read side running it lets both
-go. At the same edge it echoes the held state that it has seen (``held_echo``). The output side
+changes between its own clock's edges except at its own reset. The output side holds its FIFO read side in reset while
+``read_held`` is high. The core samples ``read_held`` through ``u_read_state_sync``, and its view
+holds the FIFO write pointer in reset directly while it shows the read side held. At each edge
+the core holds the data path while it sees the read side held and lets it go when it sees it
+running, and it echoes the held state that it has seen (``held_echo``). The output side
 lets the read side go once it sees that echo, which says that the write pointer has been
 cleared. The output side holds the read side again on an output reset or on the core's request
 (``flush_request``).
@@ -61,14 +60,14 @@ cleared. The output side holds the read side again on an output reset or on the 
 A core reset holds the data path and leaves a request pending (``reset_pending``). The core
 raises ``flush_request`` while the request is pending and it sees the read side running, and the
 first handshake that it sees holding the read side once its reset has ended takes the request.
-That handshake may have begun before the core reset. It emptied the FIFO when it began, and the
-data path has been held since, so no word has gone in, and it serves the core reset as well. A
-core reset does not reset the core's view of ``read_held``, the echo or ``write_cleared``, so the
-core never forgets a handshake that the output side is still answering.
+That handshake may have begun before the core reset. The core's view of it cleared the write
+pointer and held the data path before the core reset, so no word has gone in since, and it
+serves the core reset as well. A core reset does not reset the core's view of ``read_held`` or
+the echo, so the core never forgets a handshake that the output side is still answering.
 
 An output reset sets ``read_held`` and, through a third reset synchronizer on ``core_clk``
 (``u_core_out_reset``), sets the core's view of it to held and clears the echo at the same
-moment. The core therefore holds the data path and clears the write pointer at its next edge,
+moment. The write pointer is cleared at once, the core holds the data path at its next edge,
 and it never acts on a view from before the reset. Such a view could show the read side running
 and let the data path go for a cycle after the reset. The echo stays low until the core's copy
 of the reset ends, and the output side's synchronizer of it is reset with the output side, so
@@ -77,16 +76,23 @@ pointer was cleared.
 While the core sees the read side held it raises no request, so a request from before the reset
 cannot start another handshake.
 
-The write pointer is cleared only while the read side is held, because the core clears it only
-on seeing the read side held, and the output side lets go only after seeing the echo of that
-view. The core keeps the pointer clear until it sees the read side running. The read side
+The write pointer is cleared only while the read side is held, because the core's view shows
+the read side held only after it is, and the output side lets go only after seeing the echo of
+that view. The pointer stays clear until the core sees the read side running. The read side
 therefore never sees the write pointer jump, and a stale FIFO entry can never look valid. Each
 signal that crosses is a single bit. The core raises a request only on seeing the read side
 running, and it drops ``held_echo`` at the same edge, so the output side can see the request at
 most one edge before it sees the echo fall. It takes the request into a hold at that edge and
-looks at the echo again only at the next one. An output reset also resets the read pointer at
-once while the core may still write for a cycle, but the write pointer is cleared at that
-cycle's edge, before the read side lets go.
+looks at the echo again only at the next one. The request's synchronizer has no reset, since the
+output side ignores the request while it holds the read side. An output reset also resets the
+read pointer at once while the data path may still write until the core's next edge, but the
+write pointer is held clear from the reset on, so those words never count.
+
+An output reset changes the core's view between ``core_clk`` edges, and ``datapath_held`` and
+``flush_request`` sample it unsynchronized. At an edge just after the reset, one of them can take
+the old view and the other the new one for a cycle. The worst outcome is the data path running
+for one cycle with the read side held, while the write pointer is held clear, so no word
+counts.
 
 The data path is held from a reset until the core sees the read side running with no request
 pending, and the FIFO takes no word until then. ``pix_ready`` falls through its register's reset
@@ -99,8 +105,9 @@ port's 5.3 ns output budget leaves, before that register's reset-to-output delay
 buffer.
 
 Every power-up asserts ``out_rst_n`` too, which sets ``read_held`` and the core's view of it and
-clears the echo. ``write_cleared`` and ``flush_request`` follow from the core's view at its first
-edge, so the handshake starts from a known state once ``core_clk`` has had an edge in that reset.
+clears the echo. ``flush_request`` follows from the core's view at the first ``core_clk`` edge,
+and the output side ignores it until the echo rises, two ``core_clk`` edges after the reset's
+release at the earliest, so the handshake starts from a known state.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~

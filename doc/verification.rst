@@ -73,8 +73,9 @@ random.
 
 On the RTL of 4dd9d2c, 168 of the 5,603 cases fail with zero-delay synchronizers and 176 with the
 model, the case of three output resets among them. On the present RTL all pass in both builds,
-and the longest release came at 46.6% of the bound. With any one term of the handshake removed,
-some cases fail.
+and the longest release came at 46.6% of the bound. On the one-bit form of 79b84da, removing any
+one of the terms that the present RTL keeps made some cases fail, in this bench or in the bench of
+the third review (design review, section Reset handshake).
 
 The engine rate is measured from the ports, since the bench cannot look inside the block. After
 the workload, a calibration pass sends rectangles one at a time. The first 65 hold literals only,
@@ -98,7 +99,7 @@ printed beside it (``engine_rate_fit_milli``), with the half-width of its 95% in
 Mutants
 -------
 
-The mutants check on the RTL of 79b84da catches 26 of 30 drawn mutants, which meets the bar of
+The mutants check on the RTL of cc64e2e catches 26 of 30 drawn mutants, which meets the bar of
 26, and 20 of 20 in control logic. The mutant at ``deflate_engine.sv`` line 469 (bit 2 of
 ``group_length`` inverted) was proved equivalent. The four survivors are known from the earlier
 draws, and none can be reached by legal input:
@@ -131,11 +132,11 @@ however many instances it has.
 =========  ======  =======  ==============
 Measure    Target  Reached  Points
 =========  ======  =======  ==============
-Lines      90%     99.61%   1,518 of 1,524
+Lines      90%     99.61%   1,517 of 1,523
 Branches   90%     99.23%   648 of 653
 =========  ======  =======  ==============
 
-The figures are those of the function checks on the RTL of 79b84da. The points not reached are
+The figures are those of the function checks on the RTL of cc64e2e. The points not reached are
 the default arms of the input parser's two state machines, which no state code reaches, one arm
 of the token grouping in ``deflate_engine.sv`` (line 441) and two arms of the scheduler's start
 choice in ``rect_scheduler.sv`` (lines 234 and 282). The bench needed no new stimulus for the
@@ -250,6 +251,10 @@ Known weaknesses
   whole block at ``core_clk`` 75, 40 and 25 MHz only. Overlapping resets of both domains at
   slowed clocks are simulated only in the reset path bench, whose checks are the handshake's
   rules on its four reset outputs, not the block's ports.
+- An output reset changes the core's view of the read side between ``core_clk`` edges, and two
+  of the core's flops sample it without a synchronizer, so at an edge just after the reset the
+  data path can run for one cycle with the read side held (third review, case 4). No bench
+  resolves those flops either way, so the case is not simulated.
 - The whole-block bench resolves every synchronizer in zero delay. Only the reset path bench
   takes a bit that changes near an edge as either value, and only for the first stage of
   ``sync_2ff``. A reset synchronizer's release near an edge is not modelled.

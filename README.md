@@ -10,7 +10,7 @@ macros, built with our own Yosys and OpenROAD flow.
 ![Routed layout of run R12 after its ECO, of the RTL of 4dd9d2c, not signed off (SIGNOFF OPEN)](runs/routed_r12_final.png)
 
 The block is not signed off, and no release has been made. The RTL was revised in commits
-aa1092e to c55af07, in 4dd9d2c and in 79b84da. A reset of one domain reaches the other only
+aa1092e to c55af07, in 4dd9d2c and in 79b84da and cc64e2e. A reset of one domain reaches the other only
 through a synchronized handshake, so `pix_ready` and the output stage change only at their own
 clock's edges. The output side lets its FIFO read side go only on the core's echo of the held
 read side, and an output reset sets the core's view of it to held and clears the echo at once,
@@ -18,18 +18,18 @@ so the read side lets go only after the core has cleared the write pointer after
 output reset, however closely output resets follow each other. A pixel whose hash lookup meets
 another color re-reads the next table entry at once, so each further entry costs one stall
 cycle. Full-color compressed data leaves lane 3 of the rectangle buffer once the feeder has
-passed the word, so no write-back backlog outlasts a rectangle's data. On the RTL of 79b84da
+passed the word, so no write-back backlog outlasts a rectangle's data. On the RTL of cc64e2e
 the bench, coverage, mutants (26 of 30 against the bar of 26) and reset path checks pass.
 
 The last layout that reached sign-off is R12, a clean checkout's `make -j 3 signoff` of
-7525c70, of the RTL of 4dd9d2c, whose reset handshake has the fault that 79b84da repairs. Its
+7525c70, of the RTL of 4dd9d2c, whose reset handshake has the fault that 79b84da and cc64e2e repair. Its
 sign-off ended with SIGNOFF OPEN. Setup at ss in `func` missed by 0.973 ns on 62 endpoints, and
 slew and capacitance missed at nets that the ECO's route sent on long detours or that the ECO
 rebuilt, and the mutants check caught 25 of 30. Each of these is on its pending row. Routing,
 DRC, LVS and 22 other checks passed, hold was met in every mode and corner, and the scan shift
 simulation, the four-state reset check, the view check and the targets check passed. The RC and slack
-correlation checks failed. The newest RTL, of 79b84da, is not signed off. Its layout, R13, is a
-clean checkout's `make -j 3 signoff` of 79b84da. It had not reached its ECO stage when this was
+correlation checks failed. The newest RTL, of cc64e2e, is not signed off. Its layout, R13, is a
+clean checkout's `make -j 3 signoff` of cc64e2e. It had not reached its ECO stage when this was
 written, and that stage took about four hours in R12, so R13 has no sign-off yet. Why the ECO
 route converges so much more slowly than the detailed route is open (`runs/README.rst`, section
 Clean checkout of 7525c70). `signoff/pending` holds the open items. Of the reviews of the reset
@@ -38,7 +38,7 @@ handshake (`doc/design_review.rst`), the low case 4 of the second review is open
 ## Targets
 
 Figures name their commit and run (`runs/README.rst`). The function figures come from the RTL of
-79b84da, in its function checks. Rows that name R12 come from the sign-off run of the RTL of
+cc64e2e, in its function checks. Rows that name R12 come from the sign-off run of the RTL of
 4dd9d2c, the last that reached sign-off. The other layout figures come from R6, the clean
 checkout's `make -j 3 signoff` on the RTL before aa1092e; G15 is the global route of the tree C9
 (609e059), which R6 reproduced.
@@ -48,8 +48,8 @@ checkout's `make -j 3 signoff` on the RTL before aa1092e; G15 is the global rout
 | Core clock, setup at ss 100C 1.60 V | 13.333 ns, WNS >= 0 | -0.973 ns on 62 of 30,609 endpoints, worst in engine 2's match loop from window 2's `dout1[9]`, a net that the ECO rebuilt to span 517 um; open. +1.240 ns at tt. Shift setup +3.253 ns at ss | 7525c70 R12 |
 | Output clock, setup at ss | 16.0 ns, WNS >= 0 | met in sign-off | b1d4b06 R6 |
 | Hold at ff -40C 1.95 V (and at ss and tt) | >= 0 | met in every mode and corner, worst +0.035 ns at ff and +0.002 ns in `shift` at tt | 7525c70 R12 |
-| Engine rate (bytes per 1,000 offered cycles) | >= 1000 | 1000: the lowest rate of the 80 rectangles of the workload run's calibration pass, measured from the ports, 65 of them literal-only and 15 with matches, among them quiet-then-literal copy and gradient rectangles whose compressed data end just under the pixel count (962 on the RTL before 1df27a9) | 79b84da, bench run `workload` in the function checks |
-| Two rectangles compressing at once | yes | yes, 19 overlapping pairs | 79b84da, bench run `workload` |
+| Engine rate (bytes per 1,000 offered cycles) | >= 1000 | 1000: the lowest rate of the 80 rectangles of the workload run's calibration pass, measured from the ports, 65 of them literal-only and 15 with matches, among them quiet-then-literal copy and gradient rectangles whose compressed data end just under the pixel count (962 on the RTL before 1df27a9) | cc64e2e, bench run `workload` in the function checks |
+| Two rectangles compressing at once | yes | yes, 19 overlapping pairs | cc64e2e, bench run `workload` |
 | Core clock skew at ss | port registers within 500 ps of the mean | 0.393 ns over 50 port registers, mean insertion 8.827 ns (2.014 ns over all 14,922 registers) | 7525c70 R12 |
 | Output clock skew at ss | port registers within 500 ps of the mean | 0.034 ns over 152 port registers, mean insertion 3.218 ns | 7525c70 R12 |
 | Global route | no overflow | 0 | 7525c70 R12 |
@@ -57,15 +57,15 @@ checkout's `make -j 3 signoff` on the RTL before aa1092e; G15 is the global rout
 | Starting utilization | 46% | 46.3% on the frozen core of 4,721.90 x 1,180.48 um (die 4,743.66 x 1,202.24 um) | 7525c70 R12 |
 | Placed cells | about 38,000 (statement of work); about 95,000, within 10%, in the corrected plan and the specification's limits | 100,471 as placed; 104,547 on the final database, 5,009 antenna diodes apart | 7525c70 R12, targets check |
 | Scan chains | 8 | 8, each shifting 256 bits through on the final netlist | 7525c70 R12 |
-| Four-state outputs after reset | none unknown | none, on the final netlist of R12; none on the synthesized netlist of 79b84da, with `test_mode` low and high | 7525c70 R12; 79b84da, `scripts/xcheck.py` |
-| Line and branch coverage | 90% | 99.61% of lines, 99.23% of branches | 79b84da, function checks |
+| Four-state outputs after reset | none unknown | none, on the final netlist of R12; none on the synthesized netlist of cc64e2e, with `test_mode` low and high | 7525c70 R12; cc64e2e, `scripts/xcheck.py` |
+| Line and branch coverage | 90% | 99.61% of lines, 99.23% of branches | cc64e2e, function checks |
 | Static IR drop | within 3% per rail | 0.063% on vccd1, 0.055% on vssd1 at 101.36 mW; estimates on the SRAMs' stated power | 7525c70 R12 |
 | Correlation, estimated against extracted delay | 10% on 95% of nets over 100 um | 8.1% of 18,630 nets at global route, and the fit did not improve on the starting table; open | 7525c70 R12 |
 | Correlation, global-route against sign-off slack | 0.4 ns on the 1,000 worst endpoints | 339 of 1,000 (median +0.660 ns optimistic); 738 on R6; open | 7525c70 R12; b1d4b06 R6 |
 
 ## Release
 
-No release has been made, and 1.0 is not released. The present RTL (79b84da) has not been laid
+No release has been made, and 1.0 is not released. The present RTL (cc64e2e) has not been laid
 out to sign-off, and the last layout that reached sign-off, R12, is of the RTL before the
 repair of the reset handshake and ended with SIGNOFF OPEN. The release is to come from a clean
 checkout's `make -j 3 signoff` that ends with every check passed and SIGNOFF PASS, followed by
