@@ -60,9 +60,10 @@ cleared. The output side holds the read side again on an output reset or on the 
 A core reset holds the data path and leaves a request pending (``reset_pending``). The core
 raises ``flush_request`` while the request is pending and it sees the read side running, and the
 first handshake that it sees holding the read side once its reset has ended takes the request.
-That handshake may have begun before the core reset. The core's view of it cleared the write
-pointer and held the data path before the core reset, so no word has gone in since, and it
-serves the core reset as well. A core reset does not reset the core's view of ``read_held`` or
+That handshake may have begun before the core reset. The data path writes nothing once either
+the core reset or the core's view of the handshake holds it, and the view clears the write
+pointer from then on, so the pointer has been cleared after the last word went in, and the
+handshake serves the core reset as well. A core reset does not reset the core's view of ``read_held`` or
 the echo, so the core never forgets a handshake that the output side is still answering.
 
 An output reset sets ``read_held`` and, through a third reset synchronizer on ``core_clk``

@@ -33,7 +33,9 @@ clean checkout's `make -j 3 signoff` of cc64e2e. It had not reached its ECO stag
 written, and that stage took about four hours in R12, so R13 has no sign-off yet. Why the ECO
 route converges so much more slowly than the detailed route is open (`runs/README.rst`, section
 Clean checkout of 7525c70). `signoff/pending` holds the open items. Of the reviews of the reset
-handshake (`doc/design_review.rst`), the low case 4 of the second review is open.
+handshake (`doc/design_review.rst`), the low case 4 of the second review is open, and the
+third review's low case 4, a one-cycle run of the data path at an output reset with the write
+pointer held clear, is accepted and stated in the plan.
 
 ## Targets
 
