@@ -29,8 +29,9 @@ rebuilt, and the mutants check caught 25 of 30. Each of these is on its pending 
 DRC, LVS and 22 other checks passed, hold was met in every mode and corner, and the scan shift
 simulation, the four-state reset check, the view check and the targets check passed. The RC and slack
 correlation checks failed. The newest RTL, of cc64e2e, is not signed off. Its layout, R13, is a
-clean checkout's `make -j 3 signoff` of cc64e2e. It had not reached its ECO stage when this was
-written, and that stage took about four hours in R12, so R13 has no sign-off yet. Why the ECO
+clean checkout's `make -j 3 signoff` of cc64e2e. Its global route has no overflow with setup met
+by 0.731 ns, and its detailed route was running when this was written. The ECO stage after it
+took about four hours in R12, so R13 has no sign-off yet. Why the ECO
 route converges so much more slowly than the detailed route is open (`runs/README.rst`, section
 Clean checkout of 7525c70). `signoff/pending` holds the open items. Of the reviews of the reset
 handshake (`doc/design_review.rst`), the low case 4 of the second review is open, and the
