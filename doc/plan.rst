@@ -878,8 +878,9 @@ It gives each output that leaves the block straight from a register a ``buf_4`` 
 register, and repairs slew and capacitance on those parasitics without a margin, since a margin
 adds cells whose nets the incremental global route then reroutes far beyond them. A net that is
 still over a limit, because its route detours far from its Steiner tree, gets a ``buf_8``
-beside its driver, or halfway to loads more than 300 um away when that point is outside the
-macros, and its antenna diodes are taken off. Setup and hold are repaired next, and hold once
+beside its driver's pin, or halfway to loads more than 300 um away when that point is outside
+the macros, and its antenna diodes are taken off. The pin and not the cell is taken, because a
+macro's centre lies deep inside it. Setup and hold are repaired next, and hold once
 more with the shift SDC for the ``scan_in`` paths. The fanout limit is lifted for the repair,
 because the resizer counts antenna diodes as loads and sign-off does not. Decap cells beside
 each new or resized cell are taken out, and only those cells are legalized, with every other
@@ -891,8 +892,10 @@ that it was routed on. With congestion allowed the incremental route can send a 
 round the congested middle band, so a changed net whose guides reach more than 40 um beyond its
 pins' box is given that box instead, widened by 10 um and snapped to the global-route grid, on
 every signal layer above met1, with met1 only in the global-route cells of its pins as the
-global route gives it, unless the box meets a macro (``reports/eco_boxed_guides.txt`` lists
-them).
+global route gives it (``reports/eco_boxed_guides.txt`` lists them). When the box meets a
+macro, which leaves only met5 free, the net keeps its incremental guides and those it was routed
+on beside the box, so that a way round the macro stays open while the detailed route takes the
+shortest way that the guides allow.
 The database and guides are written, and a new session numbers the remaining antenna diodes
 again without gaps, so that ``repair_antennas`` can name new ones, and routes every net again
 from the guides, with antenna repair, as the detailed-route stage does. An incremental detailed

@@ -138,8 +138,12 @@ proc violating_nets {} {
     return [dict keys $nets]
 }
 
-proc centre_of {inst} {
-    set box [$inst getBBox]
+# A pin's centre. The driver and loads are taken at their pins, not at their cells' centres:
+# a macro's centre lies inside it, and in R12's ECO the strong buffer on window 2's dout1[9]
+# was put at its macro's centre and legalized 238 um away, where its net spanned 517 um against
+# 113 um before the ECO and the macro pin drove 194 fF against its 27.56 fF limit.
+proc centre_of {term} {
+    set box [$term getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
@@ -171,11 +175,11 @@ proc strengthen_nets {cell far_um} {
         set diodes {}
         foreach term [$net getITerms] {
             if {[$term isOutputSignal]} {
-                lappend drivers [$term getInst]
+                lappend drivers $term
             } elseif {[[[$term getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
                 lappend diodes [$term getInst]
             } else {
-                lappend loads [$term getInst]
+                lappend loads $term
             }
         }
         if {[llength $drivers] != 1 || ![llength $loads]} {
@@ -368,7 +372,7 @@ lassign [write_eco_guides $::env(STAGE_DIR)/eco_global.guide $::env(STAGE_DIR)/e
 if {!$kept} {
     utl::error FLW 20 "no net of eco_global.guide matched a net routed before the ECO"
 }
-puts "guides of $kept nets kept as routed, $clipped changed nets boxed to their pins, $macro_kept far ones kept beside macros"
+puts "guides of $kept nets kept as routed, $clipped changed nets boxed to their pins, $macro_kept far ones boxed beside their guides at macros"
 
 set summary [open $reports/eco.txt w]
 puts $summary "new or resized cells  [llength $changed]"
@@ -376,6 +380,6 @@ puts $summary "decaps taken out      $removed"
 puts $summary "nets routed again     $torn"
 puts $summary "guides kept as routed $kept"
 puts $summary "changed nets boxed    $clipped"
-puts $summary "far nets by macros    $macro_kept"
+puts $summary "far nets at macros    $macro_kept"
 close $summary
 save_design eco_guided
