@@ -893,9 +893,10 @@ round the congested middle band, so a changed net whose guides reach more than 4
 pins' box is given that box instead, widened by 10 um and snapped to the global-route grid, on
 every signal layer above met1, with met1 only in the global-route cells of its pins as the
 global route gives it (``reports/eco_boxed_guides.txt`` lists them). When the box meets a
-macro, which leaves only met5 free, the net keeps its incremental guides and those it was routed
-on beside the box, so that a way round the macro stays open while the detailed route takes the
-shortest way that the guides allow.
+macro, which leaves only met5 free, the box might hold no way round it, so the net keeps its
+incremental guides and takes the guides it was routed on before the ECO as well, so that its
+earlier short way stays open. A box over such nets as well filled a quarter of the met4 guide
+area and left the route with shorts on the upper layers that it did not clear.
 The database and guides are written, and a new session numbers the remaining antenna diodes
 again without gaps, so that ``repair_antennas`` can name new ones, and routes every net again
 from the guides, with antenna repair, as the detailed-route stage does. An incremental detailed

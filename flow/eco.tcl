@@ -372,7 +372,7 @@ lassign [write_eco_guides $::env(STAGE_DIR)/eco_global.guide $::env(STAGE_DIR)/e
 if {!$kept} {
     utl::error FLW 20 "no net of eco_global.guide matched a net routed before the ECO"
 }
-puts "guides of $kept nets kept as routed, $clipped changed nets boxed to their pins, $macro_kept far ones boxed beside their guides at macros"
+puts "guides of $kept nets kept as routed, $clipped changed nets boxed to their pins, $macro_kept far ones at macros with their guides as routed beside"
 
 set summary [open $reports/eco.txt w]
 puts $summary "new or resized cells  [llength $changed]"

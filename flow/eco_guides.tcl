@@ -12,14 +12,14 @@
 # that box, widened by ECO_GUIDE_BOX_UM and snapped out to the global-route grid, on every
 # signal layer above the lowest, so that the detailed route finds its way inside it.
 #
-# A far net whose box meets a macro takes the box as well, and keeps its incremental guides and
-# the guides that it was routed on before the ECO beside it, since the box might hold no way
-# round the macro (the macros leave only met5 free). The detailed route takes the shortest way
-# that the guides allow. In R12's ECO such nets kept their incremental guides alone, and 94
-# nets did, most of them because a pin of the net is a macro pin: the route sent reset_net_170
-# (pins within 411 x 779 um) over 6,631 um against 2,913 um before the ECO, and net4663 to the
-# hash table's din0[13] (pins within 9 x 443 um) over 4,463 um against 1,216 um, and sign-off
-# failed on their slew.
+# A far net whose box meets a macro keeps its incremental guides, since the box might hold no
+# way round the macro, and takes the guides that it was routed on before the ECO beside them, so
+# that the short way it had stays open. In R12's ECO such nets kept their incremental guides
+# alone: the route sent reset_net_170 (pins within 411 x 779 um) over 6,631 um against 2,913 um
+# before the ECO, and net4663 to the hash table's din0[13] over 4,463 um against 1,216 um, and
+# sign-off failed on their slew. Adding the box as well (R13's ECO) gave these 86 nets a quarter
+# of the met4 guide area, and the route still had 4,889 violations on met3 to met5 at its 8th
+# pass, against 4,980 at its 6th.
 proc pin_box {net} {
     set box {}
     foreach term [$net getITerms] {
@@ -159,7 +159,7 @@ proc write_eco_guides {source_path target_path report_path rerouted routed_guide
                     set by1 [snap_up $grid_y [expr {$py1 + $widen}]]
                     set far [expr {$gx0 < $px0 - $detour || $gy0 < $py0 - $detour || $gx1 > $px1 + $detour || $gy1 > $py1 + $detour}]
                     if {$far && [box_meets_macro $bx0 $by0 $bx1 $by1]} {
-                        puts $boxed [format "%s  %.1f %.1f %.1f %.1f  %.1f %.1f %.1f %.1f  box beside its guides: the box meets a macro" $name \
+                        puts $boxed [format "%s  %.1f %.1f %.1f %.1f  %.1f %.1f %.1f %.1f  guides as routed beside its own: the box meets a macro" $name \
                             {*}[lmap v [list $px0 $py0 $px1 $py1 $gx0 $gy0 $gx1 $gy1] {expr {double($v) / $dbu}}]]
                         if {[dict exists $routed_guides $name]} {
                             foreach guide [dict get $routed_guides $name] {
@@ -167,14 +167,6 @@ proc write_eco_guides {source_path target_path report_path rerouted routed_guide
                                     lappend lines $guide
                                 }
                             }
-                        }
-                        foreach guide [pin_cell_guides $net $grid_x $grid_y [lindex $signal_layers 0]] {
-                            if {[lsearch -exact $lines $guide] < 0} {
-                                lappend lines $guide
-                            }
-                        }
-                        foreach layer [lrange $signal_layers 1 end] {
-                            lappend lines [list $bx0 $by0 $bx1 $by1 $layer]
                         }
                         incr macro_kept
                     } elseif {$far} {
