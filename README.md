@@ -21,22 +21,29 @@ cycle. Full-color compressed data leaves lane 3 of the rectangle buffer once the
 passed the word, so no write-back backlog outlasts a rectangle's data. On the RTL of cc64e2e
 the bench, coverage, mutants (26 of 30 against the bar of 26) and reset path checks pass.
 
-The last layout that reached sign-off is R12, a clean checkout's `make -j 3 signoff` of
-7525c70, of the RTL of 4dd9d2c, whose reset handshake has the fault that 79b84da and cc64e2e repair. Its
+The last layout that reached sign-off is R12, a clean checkout's `make -j 3 signoff` of 7525c70,
+of the RTL of 4dd9d2c, whose reset handshake has the fault that 79b84da and cc64e2e repair. Its
 sign-off ended with SIGNOFF OPEN. Setup at ss in `func` missed by 0.973 ns on 62 endpoints, and
 slew and capacitance missed at nets that the ECO's route sent on long detours or that the ECO
 rebuilt, and the mutants check caught 25 of 30. Each of these is on its pending row. Routing,
 DRC, LVS and 22 other checks passed, hold was met in every mode and corner, and the scan shift
-simulation, the four-state reset check, the view check and the targets check passed. The RC and slack
-correlation checks failed. The newest RTL, of cc64e2e, is not signed off. Its layout, R13, is a
-clean checkout's `make -j 3 signoff` of cc64e2e. Its global route has no overflow with setup met
-by 0.731 ns, and its detailed route was running when this was written. The ECO stage after it
-took about four hours in R12, so R13 has no sign-off yet. Why the ECO
-route converges so much more slowly than the detailed route is open (`runs/README.rst`, section
-Clean checkout of 7525c70). `signoff/pending` holds the open items. Of the reviews of the reset
-handshake (`doc/design_review.rst`), the low case 4 of the second review is open, and the
-third review's low case 4, a one-cycle run of the data path at an output reset with the write
-pointer held clear, is accepted and stated in the plan.
+simulation, the four-state reset check, the view check and the targets check passed. The RC and
+slack correlation checks failed. The newest RTL, of cc64e2e, is not signed off. Its layout, R13,
+is a clean checkout's `make -j 3 signoff` of cc64e2e. Its global route has no overflow with
+setup met by 0.731 ns, and its detailed route ended clean. Before R13's ECO the ECO stage was
+changed at the two causes that R12's records give for its setup, slew and capacitance misses:
+strong buffers are now placed from their driver's pin, and far nets at macros keep a short way.
+Whether that clears those misses is not yet known. With the guides of that change, R13's ECO
+route stopped falling on met3 to met5 and was stopped at its 9th pass (9,442 violations at the
+8th). Trial routes from R13's ECO database traced this to the boxes given to 86 nets at macros.
+With those nets on their guides from before the ECO and their incremental ones instead, as the
+flow does from cced35c, 73 violations were left on met3 to met5 at the 6th pass and 4,070 in all
+at the 7th, when the trial was stopped. The ECO route still converges more slowly than the
+detailed route, and its cause is open. No layout of cc64e2e has reached sign-off
+(`runs/README.rst`, section Reset handshake rebuilt). `signoff/pending` holds the open items. Of
+the reviews of the reset handshake (`doc/design_review.rst`), the low case 4 of the second
+review is open, and the third review's low case 4, a one-cycle run of the data path at an output
+reset with the write pointer held clear, is accepted and stated in the plan.
 
 ## Targets
 
